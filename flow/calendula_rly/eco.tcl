@@ -146,10 +146,38 @@ foreach {layer adjustment} $route_layer_adjustment {
 }
 global_route -congestion_report_file [stage_report final congestion]
 
-detailed_route \
-  -output_drc [stage_report final drc] \
-  -droute_end_iter $route_end_iteration \
-  -verbose 1
+# A pin that was not touched can lose its access point to a new neighbour,
+# which stops the router (DRT-1231). Its net is then rerouted as well.
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc [stage_report final drc] \
+      -droute_end_iter $route_end_iteration \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$round == 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin match inst_name term_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: rerouting [$net getName] for $pin"
+  }
+  global_route -congestion_report_file [stage_report final congestion]
+}
 
 set violations [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file [stage_report final antenna]]
