@@ -42,8 +42,8 @@ synth_setup      := Synthesis
 floorplan_setup  := Synthesis Modes Floorplan Power Placement
 place_setup      := Placement
 cts_setup        := Clock
-route_setup      :=
-final_setup      :=
+route_setup      := Routing
+final_setup      := ECO
 gds_setup        :=
 
 TOOLS := $(shell $(YOSYS) -V; openroad -version; klayout -v 2>/dev/null)

@@ -178,11 +178,11 @@ set route_repair_passes 10
 set route_hold_margin   5
 set route_end_iteration 64
 
-# Fill goes in after the last detailed route. Only the plain fillers are
-# used, whose metal is the M1 rails already drawn. Decap cells have M1
-# shapes of their own that could break spacing to the wires there, and
-# placed before the first detailed route they doubled its run time.
-# Fill must match its neighbours' threshold implant, so every flavour is
+# Fill goes in after detailed routing. Only the plain fillers are used,
+# whose metal is the M1 rails already drawn. The decap cells' own M1 shapes
+# could break spacing to the wires there, and placed before routing they
+# took the router's instance count from 130,000 to 280,000.
+# Filler must match its neighbours' threshold implant, so every flavour is
 # offered.
 set route_fill_cells {}
 foreach cell $fill_cells {
@@ -194,7 +194,10 @@ foreach cell $fill_cells {
   }
 }
 
+# ----------------------------------------------------------------------------
 # ECO on the routed database
+# ----------------------------------------------------------------------------
+
 set eco_repair_tns      0
 set eco_repair_passes   5
 set eco_hold_margin     2

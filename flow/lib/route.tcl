@@ -89,6 +89,14 @@ if {$violations > 0 || $antenna_nets > 0} {
   puts "WARNING route: detailed route left $violations DRC violations and $antenna_nets antenna nets"
 }
 
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $route_fill_cells
+global_connect
+check_placement -verbose
+
 report_design_area
 save_stage route
 
