@@ -180,7 +180,7 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
 
 # Cells of the stage database against the placed one, by kind. The resizer
 # names its hold buffers hold<n>. A new cell that drives a clock net belongs
-# to the tree.
+# to the tree. Fill and tap cells, which the routing stage adds, count apart.
 proc masters_of {path} {
   if {![file exists $path]} {
     error "no database $path"
@@ -195,7 +195,7 @@ proc masters_of {path} {
         set output_clock 1
       }
     }
-    dict set masters [$inst getName] [list [[$inst getMaster] getName] $output_clock]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] $output_clock [[$inst getMaster] getType]]
   }
   odb::dbDatabase_destroy $database
   return $masters
@@ -210,13 +210,15 @@ if {[catch {
   lappend lines "FAIL cells: $message"
   set failed 1
 } else {
-  set kinds [dict create "clock buffers" 0 "clock gate copies" 0 "hold buffers" 0 "repair cells" 0 "resized" 0 "removed" 0]
+  set kinds [dict create "clock buffers" 0 "clock gate copies" 0 "hold buffers" 0 "repair cells" 0 "fill" 0 "resized" 0 "removed" 0]
   dict for {name entry} $treed {
-    lassign $entry master output_clock
+    lassign $entry master output_clock type
     if {[dict exists $placed $name]} {
       if {[lindex [dict get $placed $name] 0] ne $master} {
         dict incr kinds "resized"
       }
+    } elseif {$type in {CORE_SPACER CORE_WELLTAP}} {
+      dict incr kinds "fill"
     } elseif {[string match ICG* $master]} {
       dict incr kinds "clock gate copies"
     } elseif {$output_clock} {

@@ -71,10 +71,17 @@ proc design_is_routed {args} {
 est::set_parasitics_src placement
 
 # Buffer removal would merge nets whose wires then match neither side, so
-# the ECO only adds, resizes and swaps.
-repair_timing -setup -setup_margin 0 -repair_tns $eco_repair_tns -max_passes $eco_repair_passes \
-  -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin
+# a rerouting ECO only adds, resizes and swaps. Without rerouting it keeps
+# to threshold swaps, which leave every footprint and wire in place, and
+# hold is not repaired.
+if {$eco_reroute} {
+  repair_timing -setup -setup_margin 0 -repair_tns $eco_repair_tns -max_passes $eco_repair_passes \
+    -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin
+} else {
+  repair_timing -setup -setup_margin 0 -repair_tns $eco_repair_tns -max_passes $eco_repair_passes \
+    -skip_last_gasp -sequence vt_swap
+}
 
 rename design_is_routed ""
 rename design_is_routed_kit design_is_routed
@@ -139,51 +146,55 @@ foreach name [dict keys $changed] {
 }
 puts "eco: [dict size $changed] nets changed, $rerouted wires removed"
 
-# Guides for the changed nets come from a new global route of the whole
-# block, which takes under a minute.
-foreach {layer adjustment} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file [stage_report final congestion]
-
-# A pin that was not touched can lose its access point to a new neighbour,
-# which stops the router (DRT-1231). Its net is then rerouted as well.
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc [stage_report final drc] \
-      -droute_end_iter $route_end_iteration \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$round == 3 || ![llength $pins]} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin match inst_name term_name
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: rerouting [$net getName] for $pin"
+if {![dict size $changed]} {
+  puts "eco: no net changed, the routed wires stand"
+} else {
+  # Guides for the changed nets come from a new global route of the whole
+  # block, which takes under a minute.
+  foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -congestion_report_file [stage_report final congestion]
-}
 
-set violations [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file [stage_report final antenna]]
-puts "eco: $violations DRC violations, $antenna_nets antenna nets"
-if {$violations > 0 || $antenna_nets > 0} {
-  puts "WARNING eco: reroute left $violations DRC violations and $antenna_nets antenna nets"
+  # A pin that was not touched can lose its access point to a new neighbour,
+  # which stops the router (DRT-1231). Its net is then rerouted as well.
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc [stage_report final drc] \
+        -droute_end_iter $route_end_iteration \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$round == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin match inst_name term_name
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: rerouting [$net getName] for $pin"
+    }
+    global_route -congestion_report_file [stage_report final congestion]
+  }
+
+  set violations [drt::detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file [stage_report final antenna]]
+  puts "eco: $violations DRC violations, $antenna_nets antenna nets"
+  if {$violations > 0 || $antenna_nets > 0} {
+    puts "WARNING eco: reroute left $violations DRC violations and $antenna_nets antenna nets"
+  }
 }
 
 filler_placement $route_fill_cells

@@ -198,6 +198,11 @@ foreach cell $fill_cells {
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
+# With eco_reroute 0 the ECO keeps to threshold swaps and leaves the routed
+# wires as they are. Its reroute of changed nets after hold buffers stopped
+# in the router's connectivity check (DRT-0206) on this OpenROAD, on an
+# untouched net.
+set eco_reroute         0
 set eco_repair_tns      0
 set eco_repair_passes   5
 set eco_hold_margin     2
