@@ -7,10 +7,14 @@ design  = "design.json"
 patience = 4
 
 # ---------------------------------------------------------------- views
+# -D build=FOLDER judges the stages of another build folder.
+[vars]
+build = "build/calendula_rly"
+
 [files]
-synth = "build/calendula_rly/synth.v"
-odb   = "build/calendula_rly/final.odb"
-gds   = "build/calendula_rly/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

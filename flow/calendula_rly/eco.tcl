@@ -79,7 +79,7 @@ if {$eco_reroute} {
     -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
 } else {
-  repair_timing -setup -setup_margin 0 -repair_tns $eco_repair_tns -max_passes $eco_repair_passes \
+  repair_timing -setup -setup_margin $eco_swap_margin -repair_tns $eco_repair_tns -max_passes $eco_repair_passes \
     -skip_last_gasp -sequence vt_swap
 }
 

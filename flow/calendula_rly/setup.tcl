@@ -203,6 +203,10 @@ foreach cell $fill_cells {
 # in the router's connectivity check (DRT-0206) on this OpenROAD, on an
 # untouched net.
 set eco_reroute         0
+# The swaps' nets are estimated from placement during the repair. After
+# swaps to +3.6 ps so estimated, extraction read -6.4 ps (r08), so the
+# swaps aim this far (ps) above zero.
+set eco_swap_margin     15
 set eco_repair_tns      0
 set eco_repair_passes   5
 set eco_hold_margin     2

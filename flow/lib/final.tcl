@@ -19,6 +19,24 @@ global_connect
 check_placement -verbose
 report_design_area
 
+# Verilog gives instances and nets of a module one namespace, so a net that
+# bears an instance's name (a clock leaf driver's output) is renamed.
+set top [ord::get_db_block]
+set renamed 0
+foreach net [$top getNets] {
+  set name [$net getName]
+  if {[$top findInst $name] eq "NULL"} {
+    continue
+  }
+  set new "${name}_net"
+  for {set index 1} {[$top findNet $new] ne "NULL" || [$top findInst $new] ne "NULL"} {incr index} {
+    set new "${name}_net$index"
+  }
+  $net rename $new
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from instances"
+
 save_stage final
 write_def $build/final.def
 
