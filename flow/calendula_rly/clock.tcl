@@ -350,6 +350,12 @@ set_wire_rc -signal -layer M3
 set tree_nets [lmap net [dict values $roots] {$net getName}]
 lappend tree_nets [[[[$block findInst u_core_test_mux.u_mux] findITerm B1] getNet] getName]
 
+# The clock net repair would clone a test mux that drives a root and leave
+# the copy's scan clock input unconnected (clone_1_u_tx_test_mux.u_mux in
+# r08, found by sign-off's structure check), so the switch and the test
+# muxes are kept from the resizer from here on.
+set_dont_touch [get_cells [concat $switch_cells {u_rxe_test_mux.u_mux u_rxw_test_mux.u_mux u_tx_test_mux.u_mux u_cfg_test_mux.u_mux}]]
+
 clock_tree_synthesis \
   -clk_nets $tree_nets \
   -buf_list $clock_buffers \
@@ -360,7 +366,6 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 detailed_placement
-set_dont_touch [get_cells $switch_cells]
 
 # ----------------------------------------------------------------------------
 # Post-tree repair
