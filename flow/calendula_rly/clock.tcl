@@ -350,12 +350,6 @@ set_wire_rc -signal -layer M3
 set tree_nets [lmap net [dict values $roots] {$net getName}]
 lappend tree_nets [[[[$block findInst u_core_test_mux.u_mux] findITerm B1] getNet] getName]
 
-# The clock net repair would clone a test mux that drives a root and leave
-# the copy's scan clock input unconnected (clone_1_u_tx_test_mux.u_mux in
-# r08, found by sign-off's structure check), so the switch and the test
-# muxes are kept from the resizer from here on.
-set_dont_touch [get_cells [concat $switch_cells {u_rxe_test_mux.u_mux u_rxw_test_mux.u_mux u_tx_test_mux.u_mux u_cfg_test_mux.u_mux}]]
-
 clock_tree_synthesis \
   -clk_nets $tree_nets \
   -buf_list $clock_buffers \
@@ -364,8 +358,37 @@ clock_tree_synthesis \
   -no_insertion_delay \
   -repair_clock_nets
 
+# The tree builder's clock net repair cloned the transmit test mux, which
+# drives a root, and left the copy's scan clock input unconnected
+# (clone_1_u_tx_test_mux.u_mux in r08, found by sign-off's structure and
+# equivalence checks). A copy gets the original's net on each input that it
+# lacks. The tree builder moves the test mux pins, so they can be kept from
+# the resizer only once the trees stand.
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    error "clock: no original of [$inst getName]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set term [[$iterm getMTerm] getName]
+    set net [[$original findITerm $term] getNet]
+    if {$net eq "NULL"} {
+      error "clock: [$inst getName]/$term and its original's pin are both unconnected"
+    }
+    $iterm connect $net
+    puts "clock: [$inst getName]/$term connected to [$net getName] as on $original_name"
+  }
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
+set_dont_touch [get_cells [concat $switch_cells {u_rxe_test_mux.u_mux u_rxw_test_mux.u_mux u_tx_test_mux.u_mux u_cfg_test_mux.u_mux}]]
 
 # ----------------------------------------------------------------------------
 # Post-tree repair
