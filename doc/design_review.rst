@@ -101,14 +101,16 @@ Every bench run named in the table passes on the current RTL (sign-off
 bench, twelve of twelve runs), and the instrumented latency check measures
 14 cycles against the limit of 15 (R6).
 
-The clock runs of R5 and R9 are in record r05. The first tree measured
-598.5 ps of insertion and 227.1 ps of skew at SS and added 15,355 hold
-buffers. The second, with a leaf driver for each group of registers, a
-trunk, and a buffer for each SRAM clock pin, measured 451.4 ps and
-137.3 ps and added 5,490 hold buffers, 689 clock buffers and 493 clock gate
-copies, within the 10,000 cells that R9 budgets. R5 stays open: the
-farthest sinks lie about 366 um of wire from the clock entry, which puts
-any balanced tree near 350 ps under the placement estimate, so the plan's
-budget holds only with the trunk on wide M6 and M7 wires. The sdc and
-constrained checks of R8 pass in sign-off's early run on the placed
-database in every mode; a routed run has not been made.
+The clock runs of R5 and R9 are in records r05 and r08. The first tree
+measured 598.5 ps of insertion and 227.1 ps of skew at SS on the tree
+stage's placement estimate and added 15,355 hold buffers. The second, with
+a leaf driver for each group of registers, a trunk, and a buffer for each
+SRAM clock pin, measured 451.4 ps and 137.3 ps on that estimate. Routed and
+extracted (r08), the second tree measures 287.2 ps of insertion and 63.0 ps
+of skew at SS in func25 (285.1 and 62.0 ps in func10), within the 350 and
+80 ps of R5. Up to the final database the flow added 687 clock buffers,
+528 clock gate copies and 6,528 hold buffers, within the 10,000 cells that
+R9 budgets. The sdc and constrained checks of R8 pass in sign-off's full
+run on the routed layout (r08) in func25 and func10; constrained fails in
+shift on one scan output, most likely the one whose last register the
+open input of a cloned test mux leaves without a shift clock.

@@ -22,15 +22,19 @@ r05b   27549cb     cts       +6.1      0            -         +10.0     -      -
 r06    179e0b1     groute    -27.0     -0.19        -         +3.4      1,798  -          first routing, stopped (2)
 r06b   27549cb     groute    -11.0     -0.02        -         +4.6      -      -          second tree at global route (2)
 r07    030226a     place     +8.2      0            -         -         -      27,798     link table registers (3)
+r08    5e0dde3     final     +8.3      0            +19.8     -7.0      186    -          first routed layout, full sign-off (4)
 =====  ==========  ========  ========  ===========  ========  ========  =====  =========  ==================================
 
-Global-route overflow and DRC counts come with the first routed run.
+Global routing left no overflow in r06, r06b and r08.
 (1) The tree stage's own figures after hold repair, hold as the worst
 of both corners, with the tree's wire estimate (clock wires on M5).
 (2) Timing on global-route parasitics after the stage's repair, with no
 overflow; DRC is the router's marker count after its third iteration.
 (3) Sign-off's rtl, equiv, structure and crossings checks on the placed
 database pass.
+(4) Final database after the threshold-swap ECO, with the flow's own
+extraction; sign-off's setup is met in every mode and corner. DRC is
+sign-off's count of markers in rules that stock blocks don't break.
 
 2 Records
 =========
@@ -44,3 +48,4 @@ database pass.
    r05_first_clock_trees
    r06_first_routing
    r07_link_table_registers
+   r08_first_routed_layout

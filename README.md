@@ -10,43 +10,84 @@ flat level, `calendula_rly`, in ASAP7 with twelve SRAM macros, built for a
 1171.875 MHz core clock at SS in three modes (`func25`, `func10`, `shift`) on
 one netlist and layout.
 
-![Placed block](doc/images/placed.png)
+![Routed block](doc/images/routed.png)
 
-The picture shows run r04 after placement (first metal and macros): the clock
-synthesizer's keep-out at the south-west corner, the eight release buffer
-macros in mirrored pairs along the south edge, and the hold buffers and
-sequence tables beside each lane's transmit edge.
+The picture shows the routed block of run r08 (M1 to M6; the M7 supply
+straps are left out): the clock synthesizer's keep-out at the south-west
+corner, the eight release buffer macros in mirrored pairs along the south
+edge, the transit hold buffers and sequence tables on the west and east
+edges, and M6 carrying most of the long east-west wiring. `scripts/layout_image.py`
+draws it from the final DEF.
 
-**Status: not signed off.** The block meets the 25G period at placement
-(run r04, +6.5 ps at SS with OCV after the placement's setup repair) and has
-a clock tree (r05), which still misses the core_clk insertion and skew limits.
-Global routing leaves no overflow (r06, r06b), but detailed routing of the
-first tree's 130,000 cells had not converged after three iterations, so
-there is no routed layout, GDS or full sign-off run yet. Sign-off's rtl,
-equiv, structure and crossings checks pass on the placed database (r07), and
-the bench passes on the synthesized and tree netlists (gatesim, r05 database). The block is one flat level, so
-there is no hierarchy to time flat. The bench passes all twelve runs. Open
-items stand in `signoff/pending`.
+**Status: not signed off.** Run r08 took the block from synthesis to GDS
+and ran `signoff run signoff/calendula_rly.toml` in full, in `func25`,
+`func10` and `shift` at the slow, typical and fast corners. Its verdict is
+SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure.
+Setup slack is met in every mode and corner; the misses are hold (shift
+mode above all), slew on the scan and test nets, the scan ports' buffers,
+one drawn rule (`V1.S.3`), static IR drop, clock slew at the typical
+corner, and a cloned test mux with an open scan clock input that also fails
+structure, equiv, rtl and one scan chain. The clock stage now mends that
+clone; on its tree database structure and equiv pass (r09 tree), and the
+routed rebuild has not been run yet. The block is one flat level, so there
+is no hierarchy to time flat.
+
+## RTL freeze
+
+The RTL is frozen at commit 030226a (the `rtl/` folder has not changed
+since). Later RTL changes need a reason from a report, a review finding or
+a failing test. The frozen outline, from run r08:
+
+| Figure | Value |
+|---|---|
+| die width | 316.224 um |
+| die height | 197.640 um |
+| die_area_um2 | 62,498.5 |
+| SRAM keep-out of the clock synthesizer | 79.056 x 59.400 um at the south-west corner |
+| starting utilization, cells and macros over the core less the keep-out | 52.76 % (target 53 %) |
+| final utilization, all cells but fill | 56.43 % |
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`).
+Each figure names the run that made it (see `runs/index.rst`). Timing is
+sign-off's, with extracted parasitics and 5 % OCV.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func25, SS with OCV | >= 0 ps | +8.2 ps at placement; -11.0 ps at global route after repair | r07, r06b |
-| Setup, func10, SS with OCV | >= 0 ps | +87.8 ps at placement | r04 |
-| Setup, shift, SS with OCV | >= 0 ps | +238.7 ps at placement | r04 |
-| Hold, FF, every mode | >= 0 ps | +4.6 ps at global route after repair (func25, worst of SS and FF) | r06b |
-| Starting utilization | 53 % | 52.76 % of the core less the keep-out | r07 |
-| SLVT share | <= 32 % of cells | 2.37 % after the clock tree | r05b |
-| core_clk insertion | <= 350 ps | 451.4 ps at SS, func25 (449.4 ps in func10) | r05b |
-| core_clk skew | <= 80 ps | 137.3 ps at SS, func25 (136.4 ps in func10) | r05b |
-| Transit latency | <= 15 core cycles | 14 cycles worst word | latency check, 3e7b4ab |
-| Static IR drop | <= 3 % per rail | not run (no routed layout) | - |
-| Switching simulation | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | bench run switch, 3e7b4ab |
-| Release throughput | >= 1000 words per 1000 cycles | 1000 | bench run workload, 3e7b4ab |
-| Cells | about 50,000 planned | 97,462 synthesized at 8 queues; 115,988 after the tree | r07, r05b |
+| Setup, every mode, SS and FF | >= 0 ps | met in func25, func10 and shift at every corner (+8.3 ps at SS in func25 in the flow's own extraction) | r08 |
+| Hold, every mode | >= 0 ps | -7.0 ps at FF in func25 and func10 (7 scan inputs); -204 ps in shift at SS (1,021 endpoints); output hold -58 ps in shift | r08 |
+| Slew, capacitance, fanout | Liberty and SDC | 520 pins over 320 ps at SS (scan_mode, scan_en and test mux nets); 32 scan ports without a buffer | r08 |
+| Clock slew | <= 60 ps | 67.1 ps at TT on 61 register clock pins | r08 |
+| DRC | no rule beyond a stock block's | 186 markers of V1.S.3 | r08 |
+| LVS, placement, grid, macros, power, parasitics, sdc, exceptions | pass | pass | r08 |
+| Static IR drop | <= 3 % per rail | 4.82 % on VDD, 3.06 % on VSS | r08 |
+| Starting utilization | 53 % | 52.76 % of the core less the keep-out | r08 |
+| SLVT share | <= 32 % of cells | 3.05 % of 109,875 cells | r08 |
+| core_clk insertion | <= 350 ps | 287.2 ps at SS in func25 (285.1 ps in func10), extracted | r08 |
+| core_clk skew | <= 80 ps | 63.0 ps at SS in func25 (62.0 ps in func10), extracted | r08 |
+| Transit latency | <= 15 core cycles | 14 cycles worst word | r08 (latency check) |
+| Switching simulation | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r08 (switch check) |
+| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r08 (reset-x check) |
+| Scan shift | every chain | 15 of 16 chains; chain 15 behind the open clone input | r08 (scan check) |
+| Release throughput | >= 1000 words per 1000 cycles | 1000 | bench run workload |
+| Cells | about 50,000 planned | 97,462 synthesized at 8 queues; 109,875 routed | r07, r08 |
+
+The core_clk figures come from the routed and extracted database. On the
+tree stage's placement estimate the same tree read 451.4 ps and 137.3 ps
+(r05b), since that estimate takes every clock wire at M5's resistance along
+a Steiner tree, and the routed clock wires run on M4 to M7.
+
+## Sign-off and the project's own checks
+
+`make signoff` builds every stage, streams the GDS, runs
+`signoff run signoff/calendula_rly.toml` and then `make project-checks`,
+which runs the checks that the command does not make and leaves one line
+each in `build/calendula_rly/reports/project_checks.txt`: utilization at
+the floorplan and on the final database, SLVT share, core_clk insertion
+and skew (`scripts/clock_tree.tcl`), transit latency, the switching
+simulation, the four-state reset simulation and the scan shift through
+every chain. Each was seen to fail on a bad input. A miss of one of them
+stands in `signoff/pending` under a key without a colon.
 
 ## Layout of the repository
 
@@ -79,6 +120,9 @@ through placement at four threads with its constraint checks, `signoff run
 --early` on the placed database, and the floorplan check. `make place`, `make cts`, `make route` and `make gds` run the
 flow stage by stage under `build/calendula_rly/`; `make signoff` rebuilds
 every stage and runs the full sign-off with the project's own checks.
+Detailed routing peaks at about 32 GB at eight threads, so a sign-off run
+or a second routing run beside it can exhaust a 47 GB machine (r09's first
+routing was killed so).
 
 ## Bench coverage and surviving mutants
 
