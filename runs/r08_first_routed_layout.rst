@@ -208,7 +208,7 @@ tree database (its nets renamed as the final stage does), then passed:
 
    PASS  structure    7 of 7 items passed
    PASS  equiv        6 of 6 items passed
-   PASS  rtl          6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
          note: not a full proof: 52 of 80272 compare points rest on 20000 random cycles
 
 Its first routing stage was killed by the kernel's out-of-memory handler
