@@ -110,7 +110,8 @@ extracted (r08), the second tree measures 287.2 ps of insertion and 63.0 ps
 of skew at SS in func25 (285.1 and 62.0 ps in func10), within the 350 and
 80 ps of R5. Up to the final database the flow added 687 clock buffers,
 528 clock gate copies and 6,528 hold buffers, within the 10,000 cells that
-R9 budgets. The sdc and constrained checks of R8 pass in sign-off's full
-run on the routed layout (r08) in func25 and func10; constrained fails in
-shift on one scan output, most likely the one whose last register the
-open input of a cloned test mux leaves without a shift clock.
+R9 budgets; r09, with the mended test mux, measures the same and adds
+6,538 hold buffers. The sdc and constrained checks of R8 pass in
+sign-off's full run on the routed layout of r09 in every mode. In r08
+constrained had failed in shift on scan_out[15], whose chain's last
+registers the open input of a cloned test mux left without a shift clock.

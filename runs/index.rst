@@ -23,9 +23,10 @@ r06    179e0b1     groute    -27.0     -0.19        -         +3.4      1,798  -
 r06b   27549cb     groute    -11.0     -0.02        -         +4.6      -      -          second tree at global route (2)
 r07    030226a     place     +8.2      0            -         -         -      27,798     link table registers (3)
 r08    5e0dde3     final     +8.3      0            +19.8     -7.0      186    -          first routed layout, full sign-off (4)
+r09    34c0800     final     +5.2      0            +19.3     -3.5      181    -          mended test mux, full sign-off (4)
 =====  ==========  ========  ========  ===========  ========  ========  =====  =========  ==================================
 
-Global routing left no overflow in r06, r06b and r08.
+Global routing left no overflow in r06, r06b, r08 and r09.
 (1) The tree stage's own figures after hold repair, hold as the worst
 of both corners, with the tree's wire estimate (clock wires on M5).
 (2) Timing on global-route parasitics after the stage's repair, with no
@@ -49,3 +50,4 @@ sign-off's count of markers in rules that stock blocks don't break.
    r06_first_routing
    r07_link_table_registers
    r08_first_routed_layout
+   r09_mended_test_mux

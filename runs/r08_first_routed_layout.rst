@@ -213,5 +213,4 @@ tree database (its nets renamed as the final stage does), then passed:
 
 Its first routing stage was killed by the kernel's out-of-memory handler
 in detailed routing (32 GB), while the r08 sign-off run was still using
-about 16 GB beside it. Not run on r09: routing, the final stage, the GDS
-and a full sign-off run.
+about 16 GB beside it. Routed again alone, it became run r09.
