@@ -297,7 +297,9 @@ foreach clock {rxe rxw tx cfg} {
 # keep-out and the release row, then turns east to the centre of the core
 # leaf drivers' bounding box. The tree builder puts its root there, so a
 # trunk to the centroid instead ran 38 um past it and back. The first buffer
-# stands at the mux and keeps the long wire off it.
+# stands at the mux and keeps the long wire off it. The end of the trunk
+# gets no buffer of its own, since the tree builder's root buffer stands
+# there: with one, the two sat 5 um apart and took 22 ps at SS (r10).
 set tree_net [dict get $roots core]
 set leaves [lmap iterm [$tree_net getITerms] {inst_center [$iterm getInst]}]
 set xs [lmap leaf $leaves {lindex $leaf 0}]
@@ -317,6 +319,8 @@ for {set segment 1} {$segment <= $segments} {incr segment} {
     lappend points [list [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($along - $rise)}] $end_y]
   }
 }
+
+set points [lrange $points 0 end-1]
 
 set driver_net [output_net [$block findInst u_core_test_mux.u_mux]]
 set trunk_nets {}
@@ -379,6 +383,7 @@ clock_tree_synthesis \
   -clk_nets $tree_nets \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
+  -distance_between_buffers $clock_buffer_distance \
   -sink_clustering_enable \
   -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \

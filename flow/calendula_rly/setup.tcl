@@ -162,8 +162,17 @@ set leaf_span    30.0
 set cluster_size     10
 set cluster_diameter 35
 
-# core clock trunk, buffer spacing (um)
-set trunk_segment 70.0
+# Core clock trunk, buffer spacing (um). On its double-width rule the
+# 131 um from the test mux to the tree's root took 19 ps of wire against
+# 66 ps in its three buffers at SS (r10), so it runs in one segment.
+set trunk_segment 140.0
+
+# The tree builder buffers its wires at this spacing (um). Left to its
+# default, it ran six levels of mostly one or two loads from the root to
+# the core leaf drivers; at 60 um the latest register's arrival at SS fell
+# from 435.7 to 407.6 ps at the tree stage, and with the trunk above to
+# 383.5 ps (r12 trials).
+set clock_buffer_distance 60
 
 # Setup repair after the tree is held to the worst endpoints. A full repair
 # of 7,700 failing endpoints on an earlier netlist ran for over an hour.
