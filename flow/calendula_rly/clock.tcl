@@ -418,6 +418,73 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Leaf drivers at one depth
+# ----------------------------------------------------------------------------
+
+# The tree builder's sink clustering can hang a leaf driver straight on a
+# tap of its H-tree, a level above the others of its root. In r12 the
+# release output gate's clock gate was the one core leaf driver at depth 5
+# against 1,511 at depth 6: its clock came 110 ps before the latest core
+# register's at SS, and rel_ready's gating check there missed setup by
+# 14 ps at the tree stage and 33 ps at global route. Each such leaf driver
+# gets one leaf buffer ahead of its clock input for each level it lacks.
+
+# Tree buffers between a net and its root (a test mux, or the trunk above
+# the core tree), and the root's net
+proc tree_root {net} {
+  set depth 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(clkbuf_|clk_trunk_|clk_root_|clone_)} [$inst getName]] || [$inst findITerm A] eq "NULL"} {
+      break
+    }
+    incr depth
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $depth [$net getName]]
+}
+
+# Leaf drivers by root: clock gate copies, leaf buffers and RAM leaf buffers
+set depths {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+  } elseif {[string match clk_leaf_* [$inst getName]]} {
+    set iterm [$inst findITerm A]
+  } else {
+    continue
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    lassign [tree_root [$iterm getNet]] depth root
+    dict lappend depths $root [list $depth $iterm]
+  }
+}
+set index 0
+dict for {root leaves} $depths {
+  set deepest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 0}]]
+  foreach leaf $leaves {
+    lassign $leaf depth iterm
+    for {} {$depth < $deepest} {incr depth} {
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block $buffer_master "clk_level_$index"]
+      set net [odb::dbNet_create $block "clk_level_${index}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$iterm getNet]
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      place_at $buffer [inst_center $inst]
+      puts "clock: [$inst getName] at depth $depth of $deepest under $root gets clk_level_$index"
+      incr index
+    }
+  }
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 set_dont_touch [get_cells [concat $switch_cells {u_rxe_test_mux.u_mux u_rxw_test_mux.u_mux u_tx_test_mux.u_mux u_cfg_test_mux.u_mux}]]
