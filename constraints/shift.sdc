@@ -84,23 +84,3 @@ foreach {from to} $shift_crossings {
   # functional crossing, D deselected in shift
   set_false_path -hold -from [dict get $domain_registers $from] -to $capture_pins
 }
-
-# ----------------------------------------------------------------------------
-# Functional inputs in shift
-# ----------------------------------------------------------------------------
-
-# The functional input ports reach the D inputs of scan flops, which scan_en
-# deselects in shift, as above: the flops load SI, so hold on those D inputs
-# has no effect while the chains shift. The scan inputs, scan_en, scan_mode
-# and the clock inputs keep every check, and so does every other endpoint
-# of a functional input.
-set shift_kept_inputs [get_ports {scan_in[*] scan_en scan_mode *_clk *clk_*}]
-set shift_functional_inputs {}
-foreach port [all_inputs] {
-  if {$port ni $shift_kept_inputs} {
-    lappend shift_functional_inputs $port
-  }
-}
-set shift_scan_flops [get_cells -quiet -filter "ref_name=~SDFH*" [all_registers -edge_triggered]]
-# functional input, D deselected in shift
-set_false_path -hold -from $shift_functional_inputs -to [get_pins -of_objects $shift_scan_flops -filter "lib_pin_name==D"]
