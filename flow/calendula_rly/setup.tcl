@@ -184,6 +184,9 @@ set cts_repair_passes 10
 # endpoints inside the margin and added 16,056 buffers (r10 trial).
 set scan_delay_buffer BUFx2_ASAP7_75t_SL
 set shift_hold_margin 5
+# Functional inputs budgeted against core_clk, which the shift hold repair
+# leaves out (see shift_hold.tcl)
+set shift_hold_skip_inputs {rel_ready adde_* addw_* tod*}
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -19,17 +19,16 @@ unset_case_analysis [get_ports scan_en]
 
 # This repair cannot see setup in func25. On the functional inputs it put
 # buffers on rel_ready's path to the release output gate, -206 ps of func25
-# setup (r10). Those inputs reach only D and enable pins, which scan_en
-# deselects in shift, and their hold is repaired in func25, so they are
-# left out here. The exception lives in this session alone.
-set kept_ports [get_ports {scan_in[*] scan_en scan_mode *_clk *clk_*}]
-set functional_inputs {}
-foreach port [all_inputs] {
-  if {$port ni $kept_ports} {
-    lappend functional_inputs $port
-  }
+# setup (r10). The inputs budgeted against core_clk are left out here: with
+# none of them repaired, sign-off read them at +9.5 ps or more of shift
+# hold at FF (r12). The port and ring inputs, whose domains the scan clock
+# chains delay, missed shift hold by up to 84 ps at SS when left out
+# (r12), and are repaired. The exception lives in this session alone.
+set skipped_inputs [get_ports $shift_hold_skip_inputs]
+if {![llength $skipped_inputs]} {
+  error "shift_hold: no input matches $shift_hold_skip_inputs"
 }
-set_false_path -hold -from $functional_inputs
+set_false_path -hold -from $skipped_inputs
 estimate_parasitics -placement
 
 report_worst_slack -min
