@@ -53,6 +53,10 @@ proc net_pins {} {
 
 remove_fillers
 set places_before [cell_places]
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 set pins_before   [net_pins]
 
 # ----------------------------------------------------------------------------
@@ -85,6 +89,59 @@ if {$eco_reroute} {
 
 rename design_is_routed ""
 rename design_is_routed_kit design_is_routed
+
+# ----------------------------------------------------------------------------
+# Hold guard on the swaps
+# ----------------------------------------------------------------------------
+
+# The swaps aim at setup and do not see hold. In r12 one of them made a
+# register's clock-to-output fast enough that the next register's SI input
+# missed hold at FF by 4.1 ps (+4.8 ps before the ECO). Each swapped cell
+# on a path that misses hold by more than the margin goes back to its
+# earlier flavour, and stays there if setup through it still holds.
+if {!$eco_reroute} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build/route.spef
+  }
+  set reverted 0
+  set kept 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                        -slack_max $eco_hold_margin] {
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+          continue
+        }
+        set before [dict get $masters_before $name]
+        set now [[$inst getMaster] getName]
+        if {$before eq $now} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $before]
+        if {[get_property $pin slack_max] < 0} {
+          $inst swapMaster [[ord::get_db] findMaster $now]
+          incr kept
+        } else {
+          incr reverted
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts "eco: $reverted swaps undone for hold, $kept kept for setup"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # ----------------------------------------------------------------------------
 # Legal placement of new and resized cells
