@@ -27,6 +27,11 @@ r09    34c0800     final     +5.2      0            +19.3     -3.5      181    -
 r10    5308de6     final     -4.9      -0.01        +25.5     -1.4      1      -          closure rebuild, full sign-off (4)
 r10b   5308de6     final     -         -            -         -         -      -          r10 with the chain supplies joined, grid and ir (4)
 r11    de2175e     cts       -         -            -         +4.1      -      -          shift hold in its own session (5)
+r12t   c91af79+    cts       -         -            -         -         -      -          core clock tree trials (6)
+r12    449b187     final     +7.1      0            +6.0      -4.1      1      -          lean trunk, slew margin, full sign-off (4)
+r12e   1b4cc28     final     +7.1      0            +24.4     +4.8      -      -          ECO hold guard on r12's routing (4)
+r13t   8e79a3a     cts       -16.9     -0.06        -         +10.0     -      -          leaf drivers at one depth (1)
+r13    1b4cc28     cts       -16.9     -0.06        -         +8.7      -      -          tree stage of the next rebuild (1)
 =====  ==========  ========  ========  ===========  ========  ========  =====  =========  ==================================
 
 Global routing left no overflow in r06, r06b, r08, r09 and r10.
@@ -42,6 +47,8 @@ sign-off's count of markers in rules that stock blocks don't break.
 (5) A trial on r10's trees, to the tree stage only; hold is the worst in
 shift after the shift repair, on the tree's wire estimate. Recorded in
 r10.
+(6) Tree-stage trials on r10's placement, judged by core_clk insertion
+and skew; recorded in ``r12_core_clock_tree``.
 
 2 Records
 =========
@@ -58,4 +65,6 @@ r10.
    r08_first_routed_layout
    r09_mended_test_mux
    r10_closure_rebuild
+   r12_core_clock_tree
+   r12_clock_rebuild
    switching_record

@@ -23,22 +23,25 @@ Bars outside the outline mark the other 796 pins by interface.
 `scripts/layout_image.py` draws it, with the pin groups taken from the pin
 table in `flow/calendula_rly/setup.tcl`.
 
-**Status: not signed off.** Run r10 is the current layout: every stage from
-the floorplan rebuilt with the closure fixes (stages at commit 5308de6,
-final stage and GDS at the same files). Sign-off ran in full on it in `func25`, `func10` and `shift` at
-SS, TT and FF (record `runs/r10_closure_rebuild.rst`). Against r09 it
-closed the scan port buffers, output hold in shift, clock slew at the
-registers and the `V1.S.3` markers, cut shift hold from -193 ps on 1,028
-endpoints to -31.3 ps on 9, and brought static IR drop from 4.80 % to 2.05 % on VDD and 1.69 % on VSS. Still open, each in
-`signoff/pending` with its figure and cause: setup -4.9 ps and hold at FF
--1.4 ps on one endpoint each, shift hold on the first flop of 9 chains,
-461 data pins just over the slew limit, one `V1.S.2` marker, the chain
-buffers' supply pins (fixed in the flow since), core_clk insertion
-(436.8 ps against 350 ps) and skew (124.3 ps against 80 ps), which the
-clock-tree check had misread as met in r09, and the switching check on
-the routed clock path, whose steady phases are already 3 ps short of
-427 ps. The flow after r10 (commits de2175e, 837696e and the route
-stage's slew margin) has been run only to the tree stage.
+**Status: not signed off.** Run r12 is the current layout: the tree,
+routing, final and GDS stages rebuilt with `make` at commit 449b187 on
+r10's placement, and sign-off run in full on it in `func25`, `func10` and
+`shift` at SS, TT and FF at commit 1f6a424 (record
+`runs/r12_clock_rebuild.rst`). Against r10 it meets setup in every mode
+and corner, passes the power grid and static IR drop (2.00 % on VDD), and brings the slew misses from 461
+pins to 3 (worst 324 ps against 320 ps) and core_clk insertion from
+436.8 ps to 378.6 ps. Still open, each in `signoff/pending` with its
+figure and cause: hold at FF -4.1 ps on one endpoint after the ECO's
+threshold swaps; shift hold on 198 endpoints (port and ring inputs to D,
+which the shift hold repair left out, and the first flop of 3 chains);
+3 slew pins; one `V1.S.2` marker; core_clk insertion (378.6 ps against
+350 ps) and skew (125.7 ps against 80 ps), missed by three recorded
+attempts (`runs/r12_core_clock_tree.rst`); and the switching check on the
+routed clock path. Three flow fixes after r12 have not yet been routed: every leaf driver
+at its root's full depth (8e79a3a) and the shift hold repair over the
+port and ring inputs (1163b05), both run to the tree stage in r13
+(core_clk skew 109.1 ps on the tree's estimate, shift hold +3.6 ps), and
+the ECO's hold guard (1b4cc28), run on r12's routing as r12e.
 
 ## Targets and results
 
@@ -48,26 +51,26 @@ OCV.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Setup, every mode, SS and FF | >= 0 ps | -4.9 ps at SS in func25 on one endpoint; met in func10 and shift | r10 (5308de6) |
-| Hold, func25 and func10 | >= 0 ps | -1.4 ps at FF on one endpoint | r10 (5308de6) |
-| Hold, shift | >= 0 ps | -31.3 ps at SS on 9 endpoints, 90 at FF (scan inputs to the first flop of a chain); output hold met | r10 (5308de6) |
-| Slew, capacitance, fanout | Liberty and SDC | 461 data pins over 320 ps at SS (worst 448 ps); capacitance met; every port buffered | r10 (5308de6) |
-| Clock slew at the registers | <= 60 ps at TT | 52.2 ps worst at TT | r10 (5308de6) |
-| DRC | no rule beyond a stock block's | 1 marker of V1.S.2 in the sampled windows; V1.S.3 cleared | r10 (5308de6) |
-| LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl | pass | pass (routing 917,787 um of wire, 0 router markers) | r10 (5308de6) |
-| Power grid | every supply pin on its net | 120 supply pins of the scan clock chains on no net; passes once they are connected (r10b); flow fixed at 837696e | r10 (5308de6) |
-| Static IR drop | <= 3 % per rail | 2.05 % on VDD, 1.69 % on VSS | r10b (r10 with the chains' supplies connected) |
-| Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.97 % final, all cells but fill | r10 (5308de6) |
-| SLVT share | <= 32 % of cells | 3.81 % of 117,185 cells | r10 (5308de6) |
-| core_clk insertion | <= 350 ps | 436.8 ps at SS in func25 (434.8 ps in func10), on the final SPEF | r10 (5308de6) |
-| core_clk skew | <= 80 ps | 124.3 ps at SS in func25 (123.4 ps in func10) | r10 (5308de6) |
-| Transit latency | <= 15 core cycles | 14 cycles worst word | r10 (latency check) |
-| Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r10 (switch check) |
-| Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at core_clk_out, 396 ps at the worst tree net at SS | r10 (switch-netlist check) |
-| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r10 (reset-x check) |
-| Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r10 (scan check) |
+| Setup, every mode, SS and FF | >= 0 ps | met in every mode and corner | r12 (449b187) |
+| Hold, func25 and func10 | >= 0 ps | -4.1 ps at FF on one endpoint | r12 (449b187) |
+| Hold, shift | >= 0 ps | -83.9 ps at SS on 198 endpoints: port and ring inputs to D (195), scan inputs to the first flop of 3 chains (-57.9 ps); output hold met | r12 (449b187) |
+| Slew, capacitance, fanout | Liberty and SDC | 3 data pins over 320 ps at SS (worst 324.3 ps); capacitance met; every port buffered | r12 (449b187) |
+| Clock slew at the registers | <= 60 ps at TT | 55.6 ps worst at TT | r12 (449b187) |
+| DRC | no rule beyond a stock block's | 1 marker of V1.S.2 in the sampled windows; V1.S.3 cleared | r12 (449b187) |
+| LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl, gatesim, clocks, constraints | pass | pass (routing 918,901 um of wire, 0 router markers) | r12 (449b187) |
+| Power grid | every supply pin on its net | pass | r12 (449b187) |
+| Static IR drop | <= 3 % per rail | 2.00 % on VDD, 1.67 % on VSS | r12 (449b187) |
+| Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.98 % final, all cells but fill | r12 (449b187) |
+| SLVT share | <= 32 % of cells | 3.43 % of 116,711 cells | r12 (449b187) |
+| core_clk insertion | <= 350 ps | 378.6 ps at SS in func25 (376.8 ps in func10), on the final SPEF; three attempts recorded | r12 (449b187) |
+| core_clk skew | <= 80 ps | 125.7 ps at SS in func25 (124.8 ps in func10) | r12 (449b187) |
+| Transit latency | <= 15 core cycles | 14 cycles worst word | r12 (latency check) |
+| Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r12 (switch check) |
+| Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output and core_clk_out, 399 ps at the worst tree net at SS | r12 (switch-netlist check) |
+| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r12 (reset-x check) |
+| Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r12 (scan check) |
 | Release throughput | >= 1000 words per 1000 cycles | 1000 | bench run workload |
-| Cells | about 50,000 planned | 97,462 synthesized at 8 queues; 117,185 routed | r07, r10 |
+| Cells | about 50,000 planned | 97,462 synthesized at 8 queues; 116,711 routed | r07, r12 |
 
 ## RTL freeze
 
@@ -135,7 +138,7 @@ through placement at four threads with its constraint checks, `signoff run
 `make cts`, `make route` and `make gds` run the flow stage by stage under
 `build/calendula_rly/`; `make signoff` rebuilds every stage and runs the
 full sign-off with the project's own checks. Detailed routing peaked at
-45.5 GB at eight threads in r10 (32.1 GB in r09), so nothing else may run
+45.6 GB at eight threads in r12 (45.5 GB in r10, 32.1 GB in r09), so nothing else may run
 beside it on a 47 GB machine.
 
 ## Bench coverage and surviving mutants
