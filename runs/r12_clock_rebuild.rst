@@ -214,7 +214,17 @@ fail. The final stage alone ran again with it on r12's routed database
    final    func25  SS  hold   wns      24.4 ps  tns         0.0 ps
    final    func25  FF  hold   wns       4.8 ps  tns         0.0 ps
 
-R12E_SIGNOFF
+Sign-off's ``slack`` and ``electrical`` checks alone ran on it
+(``signoff run ... -D build=build/r12e --only slack,electrical``). Setup
+and hold are met in func25 and func10 at SS, TT and FF, and setup in
+shift; shift hold misses as in r12 (-83.9 ps at SS on 198 endpoints),
+and the same 3 slew pins stay over. The other checks and the GDS were not
+run on r12e.
+
+::
+
+   OPEN  slack        60 of 63 items passed, 1373 s
+   OPEN  electrical   16 of 19 items passed, 1371 s
 
 7 Tree stage of the next run (r13)
 ==================================

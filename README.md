@@ -41,7 +41,8 @@ routed clock path. Three flow fixes after r12 have not yet been routed: every le
 at its root's full depth (8e79a3a) and the shift hold repair over the
 port and ring inputs (1163b05), both run to the tree stage in r13
 (core_clk skew 109.1 ps on the tree's estimate, shift hold +3.6 ps), and
-the ECO's hold guard (1b4cc28), run on r12's routing as r12e.
+the ECO's hold guard (1b4cc28), run on r12's routing as r12e, where
+sign-off's slack check meets hold in func25 and func10.
 
 ## Targets and results
 
@@ -52,7 +53,7 @@ OCV.
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
 | Setup, every mode, SS and FF | >= 0 ps | met in every mode and corner | r12 (449b187) |
-| Hold, func25 and func10 | >= 0 ps | -4.1 ps at FF on one endpoint | r12 (449b187) |
+| Hold, func25 and func10 | >= 0 ps | met at SS, TT and FF with the ECO's hold guard (sign-off's slack check alone); -4.1 ps at FF on one endpoint in r12 | r12e (1b4cc28), r12 (449b187) |
 | Hold, shift | >= 0 ps | -83.9 ps at SS on 198 endpoints: port and ring inputs to D (195), scan inputs to the first flop of 3 chains (-57.9 ps); output hold met | r12 (449b187) |
 | Slew, capacitance, fanout | Liberty and SDC | 3 data pins over 320 ps at SS (worst 324.3 ps); capacitance met; every port buffered | r12 (449b187) |
 | Clock slew at the registers | <= 60 ps at TT | 55.6 ps worst at TT | r12 (449b187) |
