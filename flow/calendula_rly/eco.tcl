@@ -91,18 +91,140 @@ rename design_is_routed ""
 rename design_is_routed_kit design_is_routed
 
 # ----------------------------------------------------------------------------
+# Slew by threshold swaps
+# ----------------------------------------------------------------------------
+
+# Design repair at global route, 25 % inside the limit, still left 3 pins
+# at up to 324.3 ps against 320 ps at SS once extracted (r12). A faster
+# threshold flavour of the driving cell keeps its footprint and its wires,
+# and gives the same wire a sharper edge. Pins within eco_slew_margin (%)
+# of the limit count, and each driver steps from R to L to SL until its
+# pins are clear. The hold guard below sees these swaps as well.
+
+# Rows of the slew report as {pin limit slew}. Every row that the report
+# flags must be read, or the ECO stops.
+proc slew_rows {args} {
+  # The report's body runs in with_output_to_variable's own frame, so it
+  # is passed as a finished command.
+  with_output_to_variable text [list report_check_types -max_slew {*}$args]
+  set rows {}
+  set flagged 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {![regexp {\((VIOLATED|MET)\)$} $line]} {
+      continue
+    }
+    incr flagged
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((?:VIOLATED|MET)\)$} $line -> pin limit slew]} {
+      lappend rows [list $pin $limit $slew]
+    }
+  }
+  if {[llength $rows] != $flagged} {
+    error "eco: [expr {$flagged - [llength $rows]}] rows of the slew report not read:\n$text"
+  }
+  return $rows
+}
+
+proc db_iterm {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+    return NULL
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm $term_name]
+}
+
+proc faster_flavour {master} {
+  foreach {from to} {_R _L _L _SL} {
+    if {[regsub "_ASAP7_75t${from}\$" $master "_ASAP7_75t${to}" faster]} {
+      return [[ord::get_db] findMaster $faster]
+    }
+  }
+  return NULL
+}
+
+proc repair_slew_by_swaps {} {
+  global eco_slew_margin
+  set worst [lindex [slew_rows] 0]
+  if {![llength $worst]} {
+    error "eco: the slew report gave no worst pin"
+  }
+  set limit [lindex $worst 1]
+  set target [expr {$limit * (100.0 - $eco_slew_margin) / 100.0}]
+  set_max_transition $target [current_design]
+  set swapped 0
+  set stuck {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set stepped 0
+    set seen {}
+    foreach row [slew_rows -violators] {
+      set iterm [db_iterm [lindex $row 0]]
+      if {$iterm eq "NULL"} {
+        dict set stuck [lindex $row 0] "not found"
+        continue
+      }
+      set driver NULL
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+      }
+      if {$driver eq "NULL"} {
+        dict set stuck [lindex $row 0] "no cell drives it"
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set faster [faster_flavour [[$inst getMaster] getName]]
+      if {$faster eq "NULL"} {
+        dict set stuck [lindex $row 0] "driver [$inst getName] at its fastest flavour"
+        continue
+      }
+      $inst swapMaster $faster
+      incr swapped
+      set stepped 1
+    }
+    if {!$stepped} {
+      break
+    }
+  }
+  set left [slew_rows -violators]
+  set_max_transition $limit [current_design]
+  puts "eco: $swapped threshold swaps for slew; [llength $left] pins left over $target ps"
+  foreach row $left {
+    set reason [expr {[dict exists $stuck [lindex $row 0]] ? [dict get $stuck [lindex $row 0]] : "still over"}]
+    puts "eco: slew [lindex $row 0] [lindex $row 2] ps ($reason)"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Hold guard on the swaps
 # ----------------------------------------------------------------------------
 
-# The swaps aim at setup and do not see hold. In r12 one of them made a
-# register's clock-to-output fast enough that the next register's SI input
-# missed hold at FF by 4.1 ps (+4.8 ps before the ECO). Each swapped cell
-# on a path that misses hold by more than the margin goes back to its
-# earlier flavour, and stays there if setup through it still holds.
+# The swaps aim at setup and slew, and do not see hold. In r12 one of them
+# made a register's clock-to-output fast enough that the next register's
+# SI input missed hold at FF by 4.1 ps (+4.8 ps before the ECO). Each
+# swapped cell on a path that misses hold by more than the margin goes
+# back to its earlier flavour, and stays there if setup through it still
+# holds.
 if {!$eco_reroute} {
   foreach corner {SS FF} {
     read_spef -corner $corner $build/route.spef
   }
+  repair_slew_by_swaps
   set reverted 0
   set kept 0
   for {set round 1} {$round <= 5} {incr round} {
