@@ -31,7 +31,9 @@ r12t   c91af79+    cts       -         -            -         -         -      -
 r12    449b187     final     +7.1      0            +6.0      -4.1      1      -          lean trunk, slew margin, full sign-off (4)
 r12e   1b4cc28     final     +7.1      0            +24.4     +4.8      -      -          ECO hold guard on r12's routing (4)
 r13t   8e79a3a     cts       -16.9     -0.06        -         +10.0     -      -          leaf drivers at one depth (1)
-r13    1b4cc28     cts       -16.9     -0.06        -         +8.7      -      -          tree stage of the next rebuild (1)
+r13    1b4cc28     cts       -16.9     -0.06        -         +8.7      -      -          tree stage, routing stopped for r14 (1)
+r12s   97fd6a2     final     +7.1      0            +24.4     +4.8      -      -          ECO slew swaps on r12's routing (4)
+r14    97fd6a2     final     +24.6     0            +25.2     -1.3      2      -          shift balance on M5, full sign-off (4)
 =====  ==========  ========  ========  ===========  ========  ========  =====  =========  ==================================
 
 Global routing left no overflow in r06, r06b, r08, r09 and r10.
@@ -67,4 +69,5 @@ and skew; recorded in ``r12_core_clock_tree``.
    r10_closure_rebuild
    r12_core_clock_tree
    r12_clock_rebuild
+   r14_shift_balance
    switching_record

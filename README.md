@@ -23,26 +23,23 @@ Bars outside the outline mark the other 796 pins by interface.
 `scripts/layout_image.py` draws it, with the pin groups taken from the pin
 table in `flow/calendula_rly/setup.tcl`.
 
-**Status: not signed off.** Run r12 is the current layout: the tree,
-routing, final and GDS stages rebuilt with `make` at commit 449b187 on
-r10's placement, and sign-off run in full on it in `func25`, `func10` and
-`shift` at SS, TT and FF at commit 1f6a424 (record
-`runs/r12_clock_rebuild.rst`). Against r10 it meets setup in every mode
-and corner, passes the power grid and static IR drop (2.00 % on VDD), and brings the slew misses from 461
-pins to 3 (worst 324 ps against 320 ps) and core_clk insertion from
-436.8 ps to 378.6 ps. Still open, each in `signoff/pending` with its
-figure and cause: hold at FF -4.1 ps on one endpoint after the ECO's
-threshold swaps; shift hold on 198 endpoints (port and ring inputs to D,
-which the shift hold repair left out, and the first flop of 3 chains);
-3 slew pins; one `V1.S.2` marker; core_clk insertion (378.6 ps against
-350 ps) and skew (125.7 ps against 80 ps), missed by three recorded
-attempts (`runs/r12_core_clock_tree.rst`); and the switching check on the
-routed clock path. Three flow fixes after r12 have not yet been routed: every leaf driver
-at its root's full depth (8e79a3a) and the shift hold repair over the
-port and ring inputs (1163b05), both run to the tree stage in r13
-(core_clk skew 109.1 ps on the tree's estimate, shift hold +3.6 ps), and
-the ECO's hold guard (1b4cc28), run on r12's routing as r12e, where
-sign-off's slack check meets hold in func25 and func10.
+**Status: not signed off.** Run r14 is the current layout: the tree,
+routing, final and GDS stages rebuilt with `make` on r10's placement (tree
+and routing at commit 39ec565, final stage at 97fd6a2), and sign-off run
+in full on it in `func25`, `func10` and `shift` at SS, TT and FF at
+commit 70e1246 (record `runs/r14_shift_balance.rst`). Against r12 the
+scan clock balance and the shift hold repair now estimate clock wires as
+the tree does, which takes shift hold from -83.9 ps on 198 endpoints to
+-14.9 ps on 11 at SS; the ECO's threshold swaps clear every slew pin; and
+setup stays met in every mode and corner. Still open, each in
+`signoff/pending` with its figure and cause: hold at FF in `func25` and
+`func10`, -1.3 ps on the write data of two release buffers; shift hold on
+11 to 37 endpoints by corner (receive inputs to D and two scan inputs to
+the first flop of their chains), both needing hold buffers on the routed
+database; two `V1.S.2` markers at clock gate pins; core_clk insertion
+(383.5 ps against 350 ps) and skew (119.4 ps against 80 ps), missed by
+three recorded attempts (`runs/r12_core_clock_tree.rst`); and the
+switching check on the routed clock path.
 
 ## Targets and results
 
@@ -52,26 +49,26 @@ OCV.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Setup, every mode, SS and FF | >= 0 ps | met in every mode and corner | r12 (449b187) |
-| Hold, func25 and func10 | >= 0 ps | met at SS, TT and FF with the ECO's hold guard (sign-off's slack check alone); -4.1 ps at FF on one endpoint in r12 | r12e (1b4cc28), r12 (449b187) |
-| Hold, shift | >= 0 ps | -83.9 ps at SS on 198 endpoints: port and ring inputs to D (195), scan inputs to the first flop of 3 chains (-57.9 ps); output hold met | r12 (449b187) |
-| Slew, capacitance, fanout | Liberty and SDC | 3 data pins over 320 ps at SS (worst 324.3 ps); capacitance met; every port buffered | r12 (449b187) |
-| Clock slew at the registers | <= 60 ps at TT | 55.6 ps worst at TT | r12 (449b187) |
-| DRC | no rule beyond a stock block's | 1 marker of V1.S.2 in the sampled windows; V1.S.3 cleared | r12 (449b187) |
-| LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl, gatesim, clocks, constraints | pass | pass (routing 918,901 um of wire, 0 router markers) | r12 (449b187) |
-| Power grid | every supply pin on its net | pass | r12 (449b187) |
-| Static IR drop | <= 3 % per rail | 2.00 % on VDD, 1.67 % on VSS | r12 (449b187) |
-| Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.98 % final, all cells but fill | r12 (449b187) |
-| SLVT share | <= 32 % of cells | 3.43 % of 116,711 cells | r12 (449b187) |
-| core_clk insertion | <= 350 ps | 378.6 ps at SS in func25 (376.8 ps in func10), on the final SPEF; three attempts recorded | r12 (449b187) |
-| core_clk skew | <= 80 ps | 125.7 ps at SS in func25 (124.8 ps in func10) | r12 (449b187) |
-| Transit latency | <= 15 core cycles | 14 cycles worst word | r12 (latency check) |
-| Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r12 (switch check) |
-| Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output and core_clk_out, 399 ps at the worst tree net at SS | r12 (switch-netlist check) |
-| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r12 (reset-x check) |
-| Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r12 (scan check) |
+| Setup, every mode, SS and FF | >= 0 ps | met in every mode and corner (worst +23.1 ps, SS func25) | r14 (97fd6a2) |
+| Hold, func25 and func10 | >= 0 ps | met at SS and TT; -1.3 ps at FF on 4 endpoints, the write data of two release buffers | r14 (97fd6a2) |
+| Hold, shift | >= 0 ps | -14.9 ps at SS on 11 endpoints, -8.3 ps at TT on 23, -7.7 ps at FF on 37: receive inputs to D and two scan inputs to the first flop of their chains, and at FF also one add input and the release buffers' write data; output hold met | r14 (97fd6a2) |
+| Slew, capacitance, fanout | Liberty and SDC | met; every port buffered | r14 (97fd6a2) |
+| Clock slew at the registers | <= 60 ps at TT | 52.6 ps worst at TT | r14 (97fd6a2) |
+| DRC | no rule beyond a stock block's | 2 markers of V1.S.2 in the sampled windows, at clock gate pins; V1.S.3 cleared | r14 (97fd6a2) |
+| LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl, gatesim, clocks, constraints | pass | pass (routing 915,607 um of wire, 0 router markers) | r14 (97fd6a2) |
+| Power grid | every supply pin on its net | pass | r14 (97fd6a2) |
+| Static IR drop | <= 3 % per rail | 2.00 % on VDD, 1.67 % on VSS | r14 (97fd6a2) |
+| Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.82 % final, all cells but fill | r14 (97fd6a2) |
+| SLVT share | <= 32 % of cells | 3.41 % of 115,506 cells | r14 (97fd6a2) |
+| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (381.8 ps in func10), on the final SPEF; three attempts recorded | r14 (97fd6a2) |
+| core_clk skew | <= 80 ps | 119.4 ps at SS in func25 (118.5 ps in func10) | r14 (97fd6a2) |
+| Transit latency | <= 15 core cycles | 14 cycles worst word | r14 (latency check) |
+| Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r14 (switch check) |
+| Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output and core_clk_out, 398 ps at the worst tree net at SS | r14 (switch-netlist check) |
+| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r14 (reset-x check) |
+| Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r14 (scan check) |
 | Release throughput | >= 1000 words per 1000 cycles | 1000 | bench run workload |
-| Cells | about 50,000 planned | 97,462 synthesized at 8 queues; 116,711 routed | r07, r12 |
+| Cells | about 50,000 planned | 97,462 synthesized at 8 queues; 115,506 routed | r07, r14 |
 
 ## RTL freeze
 
@@ -139,8 +136,8 @@ through placement at four threads with its constraint checks, `signoff run
 `make cts`, `make route` and `make gds` run the flow stage by stage under
 `build/calendula_rly/`; `make signoff` rebuilds every stage and runs the
 full sign-off with the project's own checks. Detailed routing peaked at
-45.6 GB at eight threads in r12 (45.5 GB in r10, 32.1 GB in r09), so nothing else may run
-beside it on a 47 GB machine.
+45.2 GB at eight threads in r14 (45.6 GB in r12, 32.1 GB in r09), so
+nothing else may run beside it on a 47 GB machine.
 
 ## Bench coverage and surviving mutants
 
