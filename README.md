@@ -12,7 +12,7 @@ one netlist and layout.
 
 ![Floorplan](doc/images/floorplan.png)
 
-The picture shows the floorplan of run r09, drawn from its final DEF over
+The picture shows the floorplan of run r14, drawn from its final DEF over
 the dimmed signal routing on M2 to M7. The die is 316.2 x 197.6 um. The
 clock synthesizer's keep-out (79.1 x 59.4 um, with no cells and no routing
 on M1 to M7) is hatched at the south-west corner, and the five clock entry
