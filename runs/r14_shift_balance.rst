@@ -227,3 +227,26 @@ on a core leaf clock net, within 23 nm corner to corner of the pin's own
 V1. The marker at (94.07, 111.07) is where r12's was: the placement is
 r10's in both. The router's LEF carries no V1 corner rule, so it cannot
 see this.
+
+5 Hold buffers on the routed database (trial r14h)
+==================================================
+
+The final stage ran on r14's routed database from a scratch copy of the
+flow whose ECO, after the swaps and the hold guard, repairs func25 hold
+with buffers (margin 3 ps) and reroutes the changed nets with the ECO's
+existing reroute (new global route of the block, then detailed routing).
+Nothing of it is in the flow.
+
+::
+
+   [INFO RSZ-0046] Found 4 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 4 nets changed, 2 wires removed
+
+Global routing and the router's pin access passed, and detailed routing
+started without the connectivity stop (DRT-0206) that r08's reroute hit.
+Its first iteration works over the whole die, as in a full route: at four
+threads it reached 20 % in 5.4 minutes at 39.9 GB, and the kernel ended
+it for memory at 46 GB when a CI check started beside it. Whether the
+reroute converges, and in how long, is not known. A rerouting ECO thus
+needs the machine alone, as detailed routing does.
