@@ -245,8 +245,16 @@ Nothing of it is in the flow.
 
 Global routing and the router's pin access passed, and detailed routing
 started without the connectivity stop (DRT-0206) that r08's reroute hit.
-Its first iteration works over the whole die, as in a full route: at four
-threads it reached 20 % in 5.4 minutes at 39.9 GB, and the kernel ended
-it for memory at 46 GB when a CI check started beside it. Whether the
-reroute converges, and in how long, is not known. A rerouting ECO thus
-needs the machine alone, as detailed routing does.
+Its first iteration works over the whole die, as in a full route, and
+takes more memory than r14's own detailed routing (45.2 GB peak):
+
+- at four threads it reached 20 % in 5.4 minutes at 39.9 GB, and the
+  kernel ended it for memory at 46 GB when a CI check started beside it;
+- run again alone at eight threads, it reached 80 % of the first
+  iteration in 11.6 minutes with 51 violations at 47.4 GB, and the kernel
+  ended it for memory at 49 GB.
+
+Whether the reroute converges is not known. On this 47 GB machine a
+rerouting ECO of the whole block does not fit; hold has to be repaired
+before detailed routing, or the reroute held to the changed nets'
+surroundings.
