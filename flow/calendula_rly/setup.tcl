@@ -211,6 +211,27 @@ set route_layer_adjustment {
 set route_repair_tns    0
 set route_repair_passes 10
 set route_hold_margin   15
+# Hold is then repaired on the same global route in each further mode, in
+# a session of its own, to these margins (ps). In shift, sign-off's worst
+# register-launched path had +25.2 ps at SS, and all its misses were paths
+# from input ports (r14), which get their own margin below. A margin of
+# 20 ps on every shift endpoint took 7,627 buffers (trial on r14).
+set route_mode_hold_margin {
+  shift  5
+  func10 15
+}
+# Extra hold margin (ps) in each hold repair at global route, on the clock
+# pins of the macros (see flow/lib/hold_margin.tcl; their write data pins
+# read 15 ps less once extracted, r14: +14.1 to -1.3 ps at FF) and, by mode,
+# on those of the registers that capture an input port (in shift: global
+# route read -3.6 ps at SS, sign-off -14.9 ps, r14).
+set route_macro_hold_margin 15
+set route_port_hold_margin {
+  func25 0
+  func10 0
+  shift  20
+}
+set route_shift_skip_inputs {rel_ready}
 
 # Design repair on global-route parasitics aims this share (%) below the
 # slew and capacitance limits. Repaired to the limit, 461 data pins read
@@ -218,6 +239,11 @@ set route_hold_margin   15
 set route_slew_margin   25
 set route_cap_margin    10
 set route_end_iteration 64
+# V1 guards around the cuts drawn in the clock gates' CLK pins reach this
+# far (um) beyond each cut (flow/lib/via_guard.tcl): the deck's 23 nm
+# corner to corner of V1.S.2, whether or not the router also keeps its
+# 18 nm cut spacing to the guard.
+set route_v1_guard_margin 0.023
 
 # Fill goes in after detailed routing. Only the plain fillers are used,
 # whose metal is the M1 rails already drawn. The decap cells' own M1 shapes

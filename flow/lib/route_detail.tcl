@@ -1,0 +1,87 @@
+# ============================================================================
+# route_detail.tcl : detailed route, fill and the routed database
+# ============================================================================
+
+# Runs once hold has been repaired on the global route in every mode
+# (route.tcl, then route_hold.tcl a mode). Setup in the first mode is
+# timed again on the global route first, since the other modes' hold
+# buffers may sit on its paths.
+
+source flow/lib/common.tcl
+source flow/lib/via_guard.tcl
+
+load_stage route_global
+set ::clock_tree_built 1
+read_mode [lindex $modes 0]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+if {[sta::worst_slack_cmd max] < 0} {
+  # Buffers are kept, since removing one could undo another mode's hold
+  # repair.
+  repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_passes $route_repair_passes -skip_last_gasp -skip_buffer_removal
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [stage_report route congestion_setup]
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
+report_tns -max
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc [stage_report route drc] \
+  -droute_end_iter $route_end_iteration \
+  -verbose 1
+
+set antenna_nets [check_antennas -report_file [stage_report route antenna]]
+for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
+  repair_antennas -jumper_only
+  detailed_route \
+    -output_drc [stage_report route drc] \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+  set antenna_nets [check_antennas -report_file [stage_report route antenna]]
+}
+
+set violations [drt::detailed_route_num_drvs]
+if {[remove_v1_guards] == 0} {
+  error "route_detail: no V1 guard found in the global route's database"
+}
+puts "route: $violations DRC violations, $antenna_nets antenna nets"
+# A routed database with markers is still saved, so the later stages and
+# sign-off run on it and show the markers as misses.
+if {$violations > 0 || $antenna_nets > 0} {
+  puts "WARNING route: detailed route left $violations DRC violations and $antenna_nets antenna nets"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $route_fill_cells
+global_connect
+check_placement -verbose
+
+report_design_area
+save_stage route
+
+# ----------------------------------------------------------------------------
+# Parasitics for the ECO
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs only once the routed database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/route.spef
