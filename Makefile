@@ -32,7 +32,7 @@ synth_inputs     := flow/lib/synth.tcl flow/lib/platform.tcl $(RTL)
 floorplan_inputs := $(LIBRARY) flow/lib/pins.tcl flow/lib/scan.tcl $(SDC) flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl $(BUILD)/synth.v
 place_inputs     := $(LIBRARY) flow/lib/scan.tcl flow/lib/place.tcl $(BUILD)/floorplan.key
 cts_inputs       := $(LIBRARY) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/shift.tcl flow/$(BLOCK)/shift_hold.tcl $(BUILD)/place.key
-route_inputs     := $(LIBRARY) flow/lib/route.tcl flow/lib/hold_margin.tcl flow/lib/via_guard.tcl flow/lib/route_hold.tcl flow/lib/route_detail.tcl $(BUILD)/cts.key
+route_inputs     := $(LIBRARY) flow/lib/route.tcl flow/lib/hold_margin.tcl flow/lib/via_guard.tcl flow/lib/route_again.tcl flow/lib/route_hold.tcl flow/lib/route_detail.tcl $(BUILD)/cts.key
 final_inputs     := $(LIBRARY) flow/$(BLOCK)/eco.tcl flow/lib/final.tcl $(BUILD)/route.key
 gds_inputs       := flow/lib/gds.py $(BUILD)/final.key
 
@@ -106,10 +106,10 @@ $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(OPENROAD) flow/$(BLOCK)/shift_hold.tcl > $(BUILD)/logs/cts_shift_hold.log 2>&1 || { tail -20 $(BUILD)/logs/cts_shift_hold.log; exit 1; }
 	cat $(BUILD)/reports/cts.shift_balance.rpt $(BUILD)/reports/cts.shift_hold.rpt
 
-# Global route with repair in the first mode, hold repair on that global
-# route in each further mode (a session a mode, since a session holds one
-# mode's constraints), then detailed route.
-ROUTE_HOLD_MODES := shift func10
+# Global route with design and setup repair in the first mode, hold repair
+# on that global route in each mode (a session a mode, since a session holds
+# one mode's constraints), then detailed route.
+ROUTE_HOLD_MODES := func25 shift func10
 
 $(BUILD)/route.odb: $(BUILD)/route.key
 	$(OPENROAD) flow/lib/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }

@@ -206,17 +206,18 @@ set route_layer_adjustment {
 }
 
 # Setup repair at global route is held to the worst endpoints, as after the
-# tree. Hold margins are in ps. With 5 ps, 13 scan inputs missed hold by
-# 3.5 ps at FF once extracted (r09), about 9 ps off the global route.
+# tree.
 set route_repair_tns    0
 set route_repair_passes 10
-set route_hold_margin   15
-# Hold is then repaired on the same global route in each further mode, in
-# a session of its own, to these margins (ps). In shift, sign-off's worst
-# register-launched path had +25.2 ps at SS, and all its misses were paths
-# from input ports (r14), which get their own margin below. A margin of
-# 20 ps on every shift endpoint took 7,627 buffers (trial on r14).
+# Hold is then repaired on the same global route in each mode, in a session
+# of its own, to these margins (ps). With 5 ps in func25, 13 scan inputs
+# missed hold by 3.5 ps at FF once extracted (r09), about 9 ps off the
+# global route. In shift, sign-off's worst register-launched path had
+# +25.2 ps at SS, and all its misses were paths from input ports (r14),
+# which get their own margin below. A margin of 20 ps on every shift
+# endpoint took 7,627 buffers (trial on r14).
 set route_mode_hold_margin {
+  func25 15
   shift  5
   func10 15
 }

@@ -1,9 +1,8 @@
 # ============================================================================
-# route.tcl : global route and repair in the first mode
+# route.tcl : global route, design and setup repair in the first mode
 # ============================================================================
 
 source flow/lib/common.tcl
-source flow/lib/hold_margin.tcl
 source flow/lib/via_guard.tcl
 
 load_stage cts
@@ -46,8 +45,6 @@ global_route -end_incremental -congestion_report_file [stage_report route conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_passes $route_repair_passes -skip_last_gasp
-set_hold_margins [lindex $modes 0]
-repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report route congestion_timing]

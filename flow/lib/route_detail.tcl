@@ -8,26 +8,23 @@
 # buffers may sit on its paths.
 
 source flow/lib/common.tcl
+source flow/lib/route_again.tcl
 source flow/lib/via_guard.tcl
 
 load_stage route_global
 set ::clock_tree_built 1
 read_mode [lindex $modes 0]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 if {[sta::worst_slack_cmd max] < 0} {
   # Buffers are kept, since removing one could undo another mode's hold
   # repair.
+  set before [net_signatures]
   repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_passes $route_repair_passes -skip_last_gasp -skip_buffer_removal
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file [stage_report route congestion_setup]
+  global_route_changes $before [stage_report route congestion_setup]
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min

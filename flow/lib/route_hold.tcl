@@ -1,14 +1,16 @@
 # ============================================================================
-# route_hold.tcl : hold repair on global-route parasitics in one more mode
+# route_hold.tcl : hold repair on global-route parasitics in one mode
 # ============================================================================
 
-# The routing stage repairs setup and hold in the first mode. This session
-# loads another mode's constraints (env MODE) on the global route and
-# repairs hold there, before detailed routing, so that no mode needs hold
-# buffers on the routed database. Each mode runs in a session of its own,
-# since one session holds one mode's constraints.
+# Hold is repaired on the global route in every mode (env MODE), before
+# detailed routing, so that no mode needs hold buffers on the routed
+# database. Each mode runs in a session of its own, since one session holds
+# one mode's constraints. The session reads the global route from the
+# database, repairs with the router idle, and then routes the changed nets
+# (flow/lib/route_again.tcl).
 
 source flow/lib/common.tcl
+source flow/lib/route_again.tcl
 source flow/lib/hold_margin.tcl
 
 set mode $::env(MODE)
@@ -37,18 +39,14 @@ if {$mode eq "shift"} {
 }
 set_hold_margins $mode
 
-foreach {layer adjustment} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
 estimate_parasitics -global_routing
 puts "route_hold $mode before: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
+set before [net_signatures]
 repair_timing -hold -hold_margin $margin
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [stage_report route congestion_hold_$mode]
 check_placement -verbose
+global_route_changes $before [stage_report route congestion_hold_$mode]
 
 estimate_parasitics -global_routing
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
