@@ -273,10 +273,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$bterm eq "NULL"} {
     error "integration_tables: no port $name"
   }
+  # The output port buffer stands between the port and its gate.
   set gate ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set gate [$iterm getInst]
+    }
+  }
+  while {$gate ne "" && [llength [single_input $gate]] == 1} {
+    set gate [lindex [driver_of [lindex [single_input $gate] 0]] 0]
+    if {$gate eq "port"} {
+      error "integration_tables: $name is driven from a port"
     }
   }
   set data ""
