@@ -34,9 +34,12 @@ r13t   8e79a3a     cts       -16.9     -0.06        -         +10.0     -      -
 r13    1b4cc28     cts       -16.9     -0.06        -         +8.7      -      -          tree stage, routing stopped for r14 (1)
 r12s   97fd6a2     final     +7.1      0            +24.4     +4.8      -      -          ECO slew swaps on r12's routing (4)
 r14    97fd6a2     final     +24.6     0            +25.2     -1.3      2      -          shift balance on M5, full sign-off (4)
+r15    7022f40     final     +6.8      0            +23.7     +5.7      -      -          routing of r16 on r14's tree, sign-off cut off (7)
+r16    7022f40     final     +6.8      0            +23.7     +5.7      0      -          hold at global route in every mode, full sign-off (4)
 =====  ==========  ========  ========  ===========  ========  ========  =====  =========  ==================================
 
-Global routing left no overflow in r06, r06b, r08, r09 and r10.
+Global routing left no overflow in r06, r06b, r08, r09, r10, r12, r14, r15
+and r16.
 (1) The tree stage's own figures after hold repair, hold as the worst
 of both corners, with the tree's wire estimate (clock wires on M5).
 (2) Timing on global-route parasitics after the stage's repair, with no
@@ -51,6 +54,8 @@ shift after the shift repair, on the tree's wire estimate. Recorded in
 r10.
 (6) Tree-stage trials on r10's placement, judged by core_clk insertion
 and skew; recorded in ``r12_core_clock_tree``.
+(7) Final database as in (4). The machine stopped during its sign-off
+and its build folder was lost; recorded in ``r16_hold_in_every_mode``.
 
 2 Records
 =========
@@ -70,4 +75,5 @@ and skew; recorded in ``r12_core_clock_tree``.
    r12_core_clock_tree
    r12_clock_rebuild
    r14_shift_balance
+   r16_hold_in_every_mode
    switching_record
