@@ -12,7 +12,7 @@ one netlist and layout.
 
 ![Floorplan](doc/images/floorplan.png)
 
-The picture shows the floorplan of run r14, drawn from its final DEF over
+The picture shows the floorplan of run r16, drawn from its final DEF over
 the dimmed signal routing on M2 to M7. The die is 316.2 x 197.6 um. The
 clock synthesizer's keep-out (79.1 x 59.4 um, with no cells and no routing
 on M1 to M7) is hatched at the south-west corner, and the five clock entry
@@ -23,23 +23,21 @@ Bars outside the outline mark the other 796 pins by interface.
 `scripts/layout_image.py` draws it, with the pin groups taken from the pin
 table in `flow/calendula_rly/setup.tcl`.
 
-**Status: not signed off.** Run r14 is the current layout: the tree,
-routing, final and GDS stages rebuilt with `make` on r10's placement (tree
-and routing at commit 39ec565, final stage at 97fd6a2), and sign-off run
-in full on it in `func25`, `func10` and `shift` at SS, TT and FF at
-commit 70e1246 (record `runs/r14_shift_balance.rst`). Against r12 the
-scan clock balance and the shift hold repair now estimate clock wires as
-the tree does, which takes shift hold from -83.9 ps on 198 endpoints to
--14.9 ps on 11 at SS; the ECO's threshold swaps clear every slew pin; and
-setup stays met in every mode and corner. Still open, each in
-`signoff/pending` with its figure and cause: hold at FF in `func25` and
-`func10`, -1.3 ps on the write data of two release buffers; shift hold on
-11 to 37 endpoints by corner (receive inputs to D and two scan inputs to
-the first flop of their chains), both needing hold buffers on the routed
-database; two `V1.S.2` markers at clock gate pins; core_clk insertion
-(383.5 ps against 350 ps) and skew (119.4 ps against 80 ps), missed by
-three recorded attempts (`runs/r12_core_clock_tree.rst`); and the
-switching check on the routed clock path.
+**Status: not signed off.** Run r16 is the current layout, built with
+`make gds` at commit 7022f40 from a clean checkout and an empty build
+folder (record `runs/r16_hold_in_every_mode.rst`). The sign-off command
+gives SIGNOFF PASS on it with the release bars at commit c2525e1, in
+`func25`, `func10` and `shift` at SS, TT and FF (section "Release 1.0"). Against r14, hold is now
+repaired on the global route in every mode, with extra margin where
+extraction took it back, and the router keeps its V1 away from the cuts
+in the clock gates' clock pins, which clears the last `V1.S.2` markers.
+Two of the project's own checks still fail, each in `signoff/pending`
+with its figure and cause: core_clk insertion (383.5 ps against 350 ps)
+and skew (120.6 ps against 80 ps), missed by three recorded attempts
+(record r12, core clock insertion and skew), and the switching check on
+the routed clock path (424 ps against 427 ps), whose figure cannot be met
+by a clock path with any duty-cycle distortion. The block is therefore
+not signed off.
 
 ## Targets and results
 
@@ -49,26 +47,27 @@ OCV.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Setup, every mode, SS and FF | >= 0 ps | met in every mode and corner (worst +23.1 ps, SS func25) | r14 (97fd6a2) |
-| Hold, func25 and func10 | >= 0 ps | met at SS and TT; -1.3 ps at FF on 4 endpoints, the write data of two release buffers | r14 (97fd6a2) |
-| Hold, shift | >= 0 ps | -14.9 ps at SS on 11 endpoints, -8.3 ps at TT on 23, -7.7 ps at FF on 37: receive inputs to D and two scan inputs to the first flop of their chains, and at FF also one add input and the release buffers' write data; output hold met | r14 (97fd6a2) |
-| Slew, capacitance, fanout | Liberty and SDC | met; every port buffered | r14 (97fd6a2) |
-| Clock slew at the registers | <= 60 ps at TT | 52.6 ps worst at TT | r14 (97fd6a2) |
-| DRC | no rule beyond a stock block's | 2 markers of V1.S.2 in the sampled windows, at clock gate pins; V1.S.3 cleared | r14 (97fd6a2) |
-| LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl, gatesim, clocks, constraints | pass | pass (routing 915,607 um of wire, 0 router markers) | r14 (97fd6a2) |
-| Power grid | every supply pin on its net | pass | r14 (97fd6a2) |
-| Static IR drop | <= 3 % per rail | 2.00 % on VDD, 1.67 % on VSS | r14 (97fd6a2) |
-| Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.82 % final, all cells but fill | r14 (97fd6a2) |
-| SLVT share | <= 32 % of cells | 3.41 % of 115,506 cells | r14 (97fd6a2) |
-| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (381.8 ps in func10), on the final SPEF; three attempts recorded | r14 (97fd6a2) |
-| core_clk skew | <= 80 ps | 119.4 ps at SS in func25 (118.5 ps in func10) | r14 (97fd6a2) |
-| Transit latency | <= 15 core cycles | 14 cycles worst word | r14 (latency check) |
-| Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r14 (switch check) |
-| Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output and core_clk_out, 398 ps at the worst tree net at SS | r14 (switch-netlist check) |
-| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r14 (reset-x check) |
-| Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r14 (scan check) |
-| Release throughput | >= 1000 words per 1000 cycles | 1000 | bench run workload |
-| Cells | about 50,000 planned | 97,462 synthesized at 8 queues; 115,506 routed | r07, r14 |
+| Setup, every mode, SS, TT and FF | >= 0 ps | met in every mode and corner (worst +5.8 ps, SS func25) | r16 (7022f40) |
+| Hold, func25 and func10 | >= 0 ps | met in every corner (worst +5.7 ps, FF) | r16 (7022f40) |
+| Hold, shift | >= 0 ps | met in every corner (+10.7 ps at SS, +5.7 ps at FF); output hold met | r16 (7022f40) |
+| Slew, capacitance, fanout | Liberty and SDC | met (worst slew 305.6 ps at SS against 320 ps); every port buffered | r16 (7022f40) |
+| Clock slew at the registers | <= 60 ps at TT | 46.2 ps worst at TT | r16 (7022f40) |
+| DRC | no rule beyond a stock block's | none in the 128 sampled windows; `V1.S.2` and `V1.S.3` cleared | r16 (7022f40) |
+| LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl, gatesim, clocks, constraints | pass | pass (routing 919,217 um of wire, 0 router markers) | r16 (7022f40) |
+| Power grid | every supply pin on its net | pass | r16 (7022f40) |
+| Static IR drop | <= 3 % per rail | 2.02 % on VDD, 1.70 % on VSS | r16 (7022f40) |
+| Power | recorded | 133.2 mW in the workload at TT | r16 (7022f40) |
+| Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.99 % final, all cells but fill | r16 (7022f40) |
+| SLVT share | <= 32 % of cells | 3.43 % of 116,836 cells | r16 (7022f40) |
+| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded | r16 (7022f40) |
+| core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF | r16 (7022f40) |
+| Transit latency | <= 15 core cycles | 14 cycles worst word | r16 (latency check) |
+| Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r16 (switch check) |
+| Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output, test mux and core_clk_out at SS, 398 ps at the worst tree net | r16 (switch-netlist check) |
+| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r16 (reset-x check) |
+| Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r16 (scan check) |
+| Release throughput | >= 1000 words per 1000 cycles | 1000 | r16 (sign-off bench, workload) |
+| Cells | about 50,000 planned | 97,620 synthesized at 8 queues; 116,836 routed | r16 (7022f40) |
 
 ## RTL freeze
 
@@ -136,8 +135,39 @@ through placement at four threads with its constraint checks, `signoff run
 `make cts`, `make route` and `make gds` run the flow stage by stage under
 `build/calendula_rly/`; `make signoff` rebuilds every stage and runs the
 full sign-off with the project's own checks. Detailed routing peaked at
-45.2 GB at eight threads in r14 (45.6 GB in r12, 32.1 GB in r09), so
-nothing else may run beside it on a 47 GB machine.
+46.0 GB at eight threads in r16 (45.2 GB in r14, 32.1 GB in r09), so
+nothing else may run beside it on a 47 GB machine. From an empty build
+folder, `make gds` took 177 min at eight threads in r16 (detailed
+routing 95 min), and sign-off a further 68 min.
+
+## Release 1.0
+
+Release 1.0 is commit c2525e1 with the layout of run r16.
+
+| Item | Value |
+|---|---|
+| Layout | r16: `make gds` at commit 7022f40, from a clean checkout and an empty build folder, eight threads, 177 min |
+| Release commit | c2525e1, which changes only `signoff/pending` and `runs/signoff.csv` against 7022f40, so every stage key of r16 stands for it |
+| Full sign-off | `signoff run signoff/calendula_rly.toml --record` at 7022f40: SIGNOFF FAIL, 26 checks passed; `drc`, `slack` and `record` failed only on their open-items rows, under which nothing failed |
+| Project checks | `make project-checks` at 7022f40, beside the sign-off: 7 of 9 pass; clock-tree and switch-netlist fail |
+| Release bars | `signoff run signoff/calendula_rly.toml --release` at c2525e1: SIGNOFF PASS, 29 checks passed, none failed (not applicable: frozen, antenna, rebuilt, levels, faults) |
+| Views | `make handoff` at c2525e1 on r16's build: GDS, abstract LEF, netlist, SPEF at SS and FF, constraints of each mode, and Liberty for each mode at SS and FF; 14 views, all present |
+
+The figures of both sign-off runs are those of the table of targets
+above. `make signoff` runs `make gds`, the sign-off command and
+`make project-checks` one after another. Here the last two ran side by
+side (68 and 23 minutes), and the sign-off command had `--record` added.
+
+The sign-off command passes with the release bars, but two of the
+project's own checks fail, so the block is not signed off. Still open,
+each with its figure in `signoff/pending`:
+
+| Item | Figure (r16) | Limit |
+|---|---|---|
+| core_clk insertion, SS | 383.5 ps in func25, 382.0 ps in func10 | 350 ps |
+| core_clk skew | 120.6 ps at SS and 98.4 ps at FF in func25 | 80 ps |
+| Switching simulation on the routed clock path | 424 ps at the switch output at SS, 398 ps at the worst tree net | 427 ps |
+| SRAM timing | typical-only views, so every figure that rests on the SRAMs is an estimate | - |
 
 ## Bench coverage and surviving mutants
 
