@@ -282,7 +282,13 @@ set route_shift_skip_inputs {rel_ready}
 # up to 448 ps against 320 ps at SS once extracted (r10).
 set route_slew_margin   25
 set route_cap_margin    10
-set route_end_iteration 64
+# Detailed routing stops after this many iterations. r21 held three
+# markers from its 19th iteration, and its 53rd ran on for over half an
+# hour without a step; r16 reached none at its 29th and, rebuilt, at its
+# 32nd. Markers still left are then rerouted net by net in this many
+# rounds (flow/lib/route_detail.tcl).
+set route_end_iteration 32
+set route_marker_rounds 2
 # V1 guards around the cuts drawn in the clock gates' CLK pins reach this
 # far (um) beyond each cut (flow/lib/via_guard.tcl): the deck's 23 nm
 # corner to corner of V1.S.2, whether or not the router also keeps its

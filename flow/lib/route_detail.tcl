@@ -51,6 +51,70 @@ for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
   set antenna_nets [check_antennas -report_file [stage_report route antenna]]
 }
 
+# ----------------------------------------------------------------------------
+# Markers left by the router
+# ----------------------------------------------------------------------------
+
+# The router can hold a few markers through all its later iterations: r21
+# kept three M3 spacing markers from its 19th iteration to its 53rd, which
+# then ran for over half an hour without an end. Its iterations therefore
+# stop at route_end_iteration, and the nets named at each marker that is
+# left (or whose pin is) lose their wires and are routed again on their
+# global-route guides, in at most route_marker_rounds rounds.
+
+# Marker count and signal nets named in the router's report
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set markers 0
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        set net NULL
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+        } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name term_name]} {
+          set inst [$block findInst $inst_name]
+          if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+            set net [[$inst findITerm $term_name] getNet]
+          }
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $file
+  return [list $markers [dict values $nets]]
+}
+
+for {set round 1} {[drt::detailed_route_num_drvs] > 0 && $round <= $route_marker_rounds} {incr round} {
+  lassign [marker_nets [stage_report route drc]] markers nets
+  if {$markers != [drt::detailed_route_num_drvs]} {
+    error "route_detail: the router counts [drt::detailed_route_num_drvs] markers and its report $markers"
+  }
+  if {![llength $nets]} {
+    puts "WARNING route: no signal net named at the $markers markers left, none rerouted"
+    break
+  }
+  set removed 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "route: marker round $round, $markers markers, [llength $nets] nets named, $removed wires removed: [lmap net $nets {$net getName}]"
+  detailed_route \
+    -output_drc [stage_report route drc] \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+}
+
 set violations [drt::detailed_route_num_drvs]
 if {[remove_v1_guards] == 0} {
   error "route_detail: no V1 guard found in the global route's database"
