@@ -107,7 +107,7 @@ out the pin access step. Recorded in ``r20_macro_edge_buffers``.
 (16) Setup on global-route parasitics after the stage's repair; hold
 after the routing stage's ``func25`` hold session, the worst of both
 corners. Detailed routing held three markers from its iteration 19 and
-was stopped in its iteration 47, so the run has no final database.
+was stopped in its iteration 53, so the run has no final database.
 Recorded in ``r20_macro_edge_buffers``.
 
 2 Records

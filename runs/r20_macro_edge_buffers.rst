@@ -247,7 +247,8 @@ That is 46,942 MB, against 46,337 MB in r19 and 46,047 MB in r16, on a
 machine of 48,327 MB.
 
 From iteration 19 on each iteration took about a minute and left the
-same three markers, until iteration 47 stopped printing at 80 % of its
+same three markers, until iteration 53 (the router's own numbering,
+which skips six iterations between 22 and 48) stopped printing at 80 % of its
 regions (20:48), with five of its eight threads busy. The run was
 stopped at 21:20, 162 minutes into detailed routing, so that the session
 could land: no routed database, extraction, final stage or sign-off
@@ -267,7 +268,7 @@ exists for r21, and its figures end at the global route.
   40 GB aim, with 13,180 hold buffers (r16 12,134). Their cause in this
   tree was not traced.
 - Three M3 spacing markers stood from iteration 19 on; the detailed
-  router did not clear them in 28 more iterations, and the run was
-  stopped in the 47th.
+  router did not clear them in 34 more iterations, and the run was
+  stopped in the 53rd.
 - Duty cycle: not measured on this tree. r16's figures and the three attempts of
   record r17 stand.

@@ -36,7 +36,7 @@ the tree measures 345.8 ps of insertion and 77.9 ps of skew at SS in
 but 356.9 ps and 84.2 ps on its global route, where one gate copy's leaf net
 on the latest path took 13.2 ps against 3.5 ps on the estimate. Setup stood at -5.6 ps after
 that route's repair. Its detailed routing
-held three markers from iteration 19 on and stalled in iteration 47; it
+held three markers from iteration 19 on and stalled in iteration 53; it
 was stopped 162 minutes in at a peak of 46.9 GB, so the new tree still
 has no routed layout, and the flow at the head of main is not expected
 to pass `make signoff`.
