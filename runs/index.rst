@@ -58,6 +58,9 @@ r20b   030a9ce+    groute    -226.8    -32.60       -         -51.7     0       
 r20c   030a9ce+    groute    -228.0    -34.41       -         -73.8     0         -      27,798     r20's tree, no clock spacing rule (15)
 r20d   030a9ce+    groute    -279.4    -61.58       -         -46.2     0         -      27,798     leaf groups of 16 within 20 um (15)
 r21    0b1bf0f     groute    -5.6      -0.02        -         +14.0     0         -      27,798     r20's tree, M6 and M7 held back 0, stopped (16)
+r22t   00c2ffb+    cts       -34.5     -0.38        -         +10.0     -         -      27,798     leaf driver trials, best of three (17)
+r22    3f5985a     droute    -5.6      -0.02        -         +14.0     0         6,400  27,798     r21's flow with marker rounds, stopped (18)
+r22m   3f5985a+    droute    -         -            -         -         -         -      27,798     r22 with two memory pools, stopped (19)
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 
 The numbers in the Record column refer to the notes below.
@@ -109,6 +112,19 @@ after the routing stage's ``func25`` hold session, the worst of both
 corners. Detailed routing held three markers from its iteration 19 and
 was stopped in its iteration 53, so the run has no final database.
 Recorded in ``r20_macro_edge_buffers``.
+(17) Tree-stage trials on r22's placement that slow the fast leaf
+drivers, to the end of the tree stage; the row gives trial l3's setup
+after the tree's repair and its hold, on the tree's wire estimate.
+Recorded in ``r22_routed_htree``.
+(18) Setup on global-route parasitics after the stage's repair; hold
+after the routing stage's ``func25`` hold session, the worst of both
+corners; DRC is the router's marker count after its last finished
+iteration. Built from an empty build folder; the run was stopped in
+detailed routing, so it has no final database. Recorded in
+``r22_routed_htree``.
+(19) Detailed routing of r22's global route with the C library's memory
+pools held to two; stopped in pin access. Recorded in
+``r22_routed_htree``.
 
 2 Records
 =========
@@ -132,4 +148,5 @@ Recorded in ``r20_macro_edge_buffers``.
    r17_core_clock_htree
    r19_balanced_htree
    r20_macro_edge_buffers
+   r22_routed_htree
    switching_record

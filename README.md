@@ -33,13 +33,20 @@ loads' side, and global routing holds back no M6 or M7 tracks, so no
 clock net leaves its box over the release row. In run r21 (commit 0b1bf0f)
 the tree measures 345.8 ps of insertion and 77.9 ps of skew at SS in
 `func25` on the tree stage's estimate, within the 350 and 80 ps limits,
-but 356.9 ps and 84.2 ps on its global route, where one gate copy's leaf net
-on the latest path took 13.2 ps against 3.5 ps on the estimate. Setup stood at -5.6 ps after
-that route's repair. Its detailed routing
-held three markers from iteration 19 on and stalled in iteration 53; it
-was stopped 162 minutes in at a peak of 46.9 GB, so the new tree still
-has no routed layout, and the flow at the head of main is not expected
-to pass `make signoff`.
+and 356.9 ps and 84.2 ps on its global route. Its detailed routing held
+three markers from iteration 19 on and stalled in iteration 53. Commit
+3f5985a stops the router at its 32nd iteration and reroutes the nets
+named at the markers left. Run r22 built that commit with `make signoff`
+from an empty build folder and repeated r21 line for line up to detailed
+routing, but was stopped at the start of its third detailed routing iteration,
+with r21's markers so far and a router peak of 46.2 GB (record
+`runs/r22_routed_htree.rst`),
+so the new tree still has no routed layout. Three trials that slow the
+fast leaf drivers moved the skew on the tree stage's estimate by 0.6 ps at
+best (same record). On r16's routed tree the
+global route read the insertion 21 ps over the final SPEF and the skew
+within 1.1 ps of it, so the H-tree's routed figures are not known, and the flow at the
+head of main is not known to pass `make signoff`.
 
 Release 1.1 is not made. Run r16 remains the current layout, built with
 `make gds` at commit 7022f40 from a clean checkout and an empty build
@@ -77,8 +84,8 @@ OCV.
 | Power | recorded | 133.2 mW in the workload at TT | r16 (7022f40) |
 | Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.99 % final, all cells but fill | r16 (7022f40) |
 | SLVT share | <= 32 % of cells | 3.43 % of 116,836 cells | r16 (7022f40) |
-| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 345.8 ps at SS at the tree stage and 356.9 ps on its global route, with no routed layout | r16 (7022f40); r21 (0b1bf0f) |
-| core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 77.9 ps at SS at the tree stage and 84.2 ps on its global route | r16 (7022f40); r21 (0b1bf0f) |
+| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 345.9 ps at SS at the tree stage (r22) and 356.9 ps on its global route (r21), with no routed layout | r16 (7022f40); r21 (0b1bf0f); r22 (3f5985a) |
+| core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 77.9 ps at SS at the tree stage (r22) and 84.2 ps on its global route (r21) | r16 (7022f40); r21 (0b1bf0f); r22 (3f5985a) |
 | Transit latency | <= 15 core cycles | 14 cycles worst word | r16 (latency check) |
 | Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r16 (switch check) |
 | Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output, test mux and core_clk_out at SS, 398 ps at the worst tree net; three attempts at the switch cells left 424 ps | r16 (switch-netlist check); r17 section 3 |
@@ -156,16 +163,19 @@ full sign-off with the project's own checks. Detailed routing peaked at
 46.0 GB at eight threads in r16 (45.2 GB in r14, 32.1 GB in r09; 46.9 GB
 in r21, stopped), so nothing else may run beside it on a 47 GB machine. From an empty build
 folder, `make gds` took 177 min at eight threads in r16 (detailed
-routing 95 min), and sign-off a further 68 min.
+routing 95 min), and sign-off a further 68 min. On the machine of run
+r22 the stages up to detailed routing took 131 min and detailed
+routing's first iteration alone 45 min (record r22), so there a
+`make signoff` from an empty build folder takes well over r16's times.
 
 ## Release 1.1
 
 Release 1.1 is to rebuild the core clock tree to meet 350 ps of
 insertion and 80 ps of skew and ship from one `make signoff` on its
-commit. It is not made: the H-tree of run r21 meets both limits on the
-tree stage's estimate (345.8 and 77.9 ps) but reads 356.9 and 84.2 ps on
-its global route, and its detailed routing was stopped, and release 1.0 below is the current
-release. The flow at the head of main builds the H-tree, so its
+commit. It is not made: the H-tree of runs r21 and r22 meets both limits
+on the tree stage's estimate (345.9 and 77.9 ps in r22) but reads 356.9
+and 84.2 ps on r21's global route, the detailed routing of both runs was
+stopped, and release 1.0 below is the current release. The flow at the head of main builds the H-tree, so its
 `make signoff` is not expected to pass; commit c2525e1 still builds
 release 1.0's layout.
 
