@@ -171,9 +171,12 @@ clock pins (345.9 ps with the derate); the earliest are registers behind
 gate copies with one to a few registers.
 
 Three ways of slowing the fast leaf drivers were tried on r22's placement
-at four threads, each to the end of the tree stage and read by the
-clock-tree check on the placement estimate (SS, ``func25``, with the
-derates; FF beside it). None went into the flow.
+at four threads through the tree's repair, and l2 and l3 to the end of
+the tree stage, read by the clock-tree check on the placement estimate
+(SS, ``func25``, with the derates; FF beside it). None went into the
+flow. The five fastest gate copies that a script of the run's own read
+on r22's tree stage (stages of 14.3 to 14.6 ps) drive one or two
+registers each.
 
 .. list-table::
    :header-rows: 1
