@@ -178,3 +178,9 @@ nets and laid parts of them on M5; with M6 and M7 holding back nothing
 its box, and setup stood at -5.6 ps after the global route's repair. On
 the global route r21 reads 356.9 ps and 84.2 ps, and its
 detailed routing was stopped before its end, so C1 stays open.
+
+Run r22 (its record) builds the same tree from an empty build folder and
+repeats r21 up to detailed routing, which was stopped at the start of its third
+iteration, so C1 and C2 stay open. On r16's routed tree the global route
+read the insertion 21 ps over the final SPEF, so C1 is judged only on a
+routed and extracted tree.
