@@ -4,11 +4,19 @@
 
 source /opt/signoff/sdc.tcl
 
-# Budgets count from the mean clock arrival at the port registers, as a
-# share of the period of the clock named with each interface.
-proc port_budget {clock direction percent ports} {
+# Budgets are a share of the period of the clock named with each
+# interface. Most count from the mean clock arrival at the port registers.
+# The release, add and time-of-day ports count from core_clk_out at its pin,
+# since the logic on the other side runs on that forwarded clock. A minimum
+# delay of 0 lets that logic change its outputs on its own clock edge and
+# hold our outputs for no time after it.
+proc port_budget {clock reference direction percent ports} {
   set period [get_property [get_clocks $clock] period]
-  set outside [at_mean_arrival $clock]
+  if {$reference eq "pin"} {
+    set outside [list -clock core_clk_out]
+  } else {
+    set outside [at_mean_arrival $clock]
+  }
   set delay [expr {$period * $percent / 100.0}]
   if {$direction eq "in"} {
     set_input_delay {*}$outside -max $delay [get_ports $ports]
@@ -19,30 +27,31 @@ proc port_budget {clock direction percent ports} {
   }
 }
 
-# interface       clock     dir  percent    ports
+# interface       clock     from  dir  percent    ports
 set interfaces {
-  west_receive    rxw_clk   in   39.0625    {rxw_data* rxw_ctrl*}
-  east_receive    rxe_clk   in   39.0625    {rxe_data* rxe_ctrl*}
-  west_transmit   tx_clk    out  44.921875  {txw_data* txw_ctrl*}
-  east_transmit   tx_clk    out  44.921875  {txe_data* txe_ctrl*}
-  release         core_clk  in   40         {rel_ready}
-  release         core_clk  out  50         {rel_valid rel_data* rel_queue* rel_sop rel_eop rel_bytes*}
-  add_east        core_clk  in   40         {adde_valid adde_data* adde_sop adde_eop adde_bytes*}
-  add_east        core_clk  out  50         {adde_ready}
-  add_west        core_clk  in   40         {addw_valid addw_data* addw_sop addw_eop addw_bytes*}
-  add_west        core_clk  out  50         {addw_ready}
-  register_ring   cfg_clk   in   50         {ring_in_*}
-  register_ring   cfg_clk   out  45         {ring_out_*}
-  time_of_day     core_clk  in   50         {tod*}
-  test            core_clk  in   40         {scan_mode scan_en scan_in*}
-  test            core_clk  out  40         {scan_out*}
+  west_receive    rxw_clk   mean  in   39.0625    {rxw_data* rxw_ctrl*}
+  east_receive    rxe_clk   mean  in   39.0625    {rxe_data* rxe_ctrl*}
+  west_transmit   tx_clk    mean  out  44.921875  {txw_data* txw_ctrl*}
+  east_transmit   tx_clk    mean  out  44.921875  {txe_data* txe_ctrl*}
+  release         core_clk  pin   in   40         {rel_ready}
+  release         core_clk  pin   out  50         {rel_valid rel_data* rel_queue* rel_sop rel_eop rel_bytes*}
+  add_east        core_clk  pin   in   40         {adde_valid adde_data* adde_sop adde_eop adde_bytes*}
+  add_east        core_clk  pin   out  50         {adde_ready}
+  add_west        core_clk  pin   in   40         {addw_valid addw_data* addw_sop addw_eop addw_bytes*}
+  add_west        core_clk  pin   out  50         {addw_ready}
+  register_ring   cfg_clk   mean  in   50         {ring_in_*}
+  register_ring   cfg_clk   mean  out  45         {ring_out_*}
+  time_of_day     core_clk  pin   in   50         {tod*}
+  test            core_clk  mean  in   40         {scan_mode scan_en scan_in*}
+  test            core_clk  mean  out  40         {scan_out*}
 }
 
-# In shift every port counts from scan_clk, at 40 % either way.
-foreach {interface clock direction percent ports} $interfaces {
+# In shift every port counts from scan_clk at its mean arrival, at 40 %
+# either way.
+foreach {interface clock reference direction percent ports} $interfaces {
   if {$sdc_mode eq "shift"} {
-    port_budget scan_clk $direction 40 $ports
+    port_budget scan_clk mean $direction 40 $ports
   } else {
-    port_budget $clock $direction $percent $ports
+    port_budget $clock $reference $direction $percent $ports
   }
 }

@@ -367,6 +367,24 @@ foreach clock {rxe rxw tx cfg} {
 }
 
 # ----------------------------------------------------------------------------
+# Forwarded core clock
+# ----------------------------------------------------------------------------
+
+# core_clk_out's port buffer hangs on the H-tree beside the leaf drivers,
+# so the forwarded clock leaves at about the mean arrival at the registers.
+# Taken ahead of the trunk, it led the port registers by the whole tree,
+# 213 to 228 ps at SS in r16, which the release, add and time-of-day budgets,
+# counted from the pin, cannot spare.
+set clock_out_net [[$block findBTerm core_clk_out] getNet]
+set clock_out_buffer [[$clock_out_net getFirstOutput] getInst]
+set clock_out_input [$clock_out_buffer findITerm A]
+if {[$clock_out_input getNet] ne [output_net [$block findInst u_core_test_mux.u_mux]]} {
+  error "clock: [$clock_out_buffer getName] does not take core_clk_out from the core test mux"
+}
+$clock_out_input disconnect
+$clock_out_input connect [dict get $roots core]
+
+# ----------------------------------------------------------------------------
 # Core clock H-tree
 # ----------------------------------------------------------------------------
 
