@@ -95,11 +95,14 @@ for a few cycles of each input (under 12 ns) and never emits a high or
 low phase shorter than the faster input's phase (427 ps at 25G, with
 each source phase rounded to the nearest picosecond). While ``core_rst_n`` is low the switch
 runs from ``syn_clk_25g``, and it settles on the selected input after
-reset. ``scan_mode`` replaces every clock by ``scan_clk``. It is changed
-only while every reset input is low and ``scan_clk`` is stopped, and with
-``scan_en`` low the block then works as in a functional mode with every
-domain on ``scan_clk``. The register ring, for example, passes and answers
-words on ``scan_clk``.
+reset. Outside a core reset the synthesizer output that is not selected
+may stop. It must run before ``core_clk_sel`` selects it.
+
+``scan_mode`` replaces every clock by ``scan_clk``. It is changed only
+while every reset input is low and ``scan_clk`` is stopped. With
+``scan_en`` low the flip-flops capture on ``scan_clk``, and only the
+register ring is specified then. It passes and answers words on
+``scan_clk``.
 
 The SoC orders mode changes. The core clock goes to 25G before the port
 clocks do, and the port clocks go to 10G before the core clock does. The
@@ -149,16 +152,21 @@ that its first byte is in lane 0 of the core-side word. The words enter
 a 16-word asynchronous FIFO. A frame is marked in error when:
 
 - its FCS is wrong,
-- it holds /E/ or any control character between the delimiter and /T/,
-- /S/ arrives before /T/ (the open frame ends there),
+- it holds /E/ or any control character between the delimiter and /T/
+  (the byte forwarded in that lane is free),
+- /S/ arrives before /T/ (the open frame ends there, and whether the four
+  idle lanes ahead of an /S/ in lane 4 count as its bytes is free),
 - it is shorter than 64 bytes (a runt), or
-- it reaches 2048 bytes before /T/ (it is cut at 2048 bytes and the rest
-  is discarded up to /T/).
+- it is longer than 2048 bytes (it is cut at 2048 bytes and the rest is
+  discarded up to /T/).
 
 A frame in error is forwarded with its FCS field replaced by the
 inverted FCS of the bytes before it, is never copied, and is counted in
 ``RX_BAD``. The preamble is not checked beyond /S/ and the delimiter's
 position.
+
+A frame shorter than 4 bytes may leave as a frame in error of at most 8
+bytes, or not at all.
 
 3.3 Transmit
 ------------
@@ -210,8 +218,8 @@ the start of the payload of IQ data (type 0) and real-time control
 4.2 Transit
 -----------
 
-Every received frame is forwarded to the other port, whether or not it
-is copied. The only changes are the compensation value (4.3), the
+Every received frame of 4 bytes or more is forwarded to the other port,
+whether or not it is copied. The only changes are the compensation value (4.3), the
 sequence number (4.5) and the FCS, which is recomputed on every frame
 that leaves. A frame in error leaves with the inverted FCS. Frames keep
 their order within a lane.
@@ -227,7 +235,7 @@ in any case.
 4.3 One-way delay compensation
 ------------------------------
 
-For every eCPRI revision 1 frame of message type 5, the 64-bit
+For every received eCPRI revision 1 frame of message type 5, the 64-bit
 compensation value (in units of 2^-16 ns) is increased, modulo 2^64, by
 ``LINK_DELAY_W`` for a frame received on the west port or
 ``LINK_DELAY_E`` for one received on the east port, plus
@@ -244,15 +252,18 @@ A received frame is copied when all of these hold: ``CONTROL.COPY_EN`` is
 1, it is eCPRI revision 1 of message type 0 or 2, and its eAxC ID
 matches an enabled queue, that is ``(eaxc ^ QUEUE_MATCH[q].value) &
 QUEUE_MATCH[q].mask`` is 0 with ``QUEUE_CTRL[q].enable`` set. The lowest
-matching queue takes the frame. Frames already stored are released
-even if their queue is disabled or its match changes later. A copy is stored whole, as received,
-with its FCS, and only if the frame ends without error.
+matching queue takes the frame. A frame of 32 bytes or fewer is never a
+copy. Frames already stored are released even if their queue is disabled
+or its match changes later. A copy is stored whole, as received, with its
+FCS, and only if the frame ends without error.
 
 A copy is dropped and counted when the frame is in error
 (``COPY_DROP_ERR``), when no free row is left while it is stored
 (``COPY_DROP_ROW``), or when its transmit time lies more than
-``HORIZON_NS`` nanoseconds after the time of day at its last word
-(``COPY_DROP_HORIZON``). A stored copy is counted in ``COPY_FRAMES``.
+``HORIZON_NS`` nanoseconds after the time of day at its last word,
+measured with the seconds difference of section 4.6
+(``COPY_DROP_HORIZON``). A dropped copy is counted once, in the first of
+these that applies. A stored copy is counted in ``COPY_FRAMES``.
 
 The release buffer holds 256 rows of eight 128-bit words (32 KB),
 shared by all queues. A frame takes one descriptor word plus
@@ -298,34 +309,40 @@ applied only when a frame is copied, so a stored frame waits for its
 time even if ``tod`` later steps back.
 
 When both chains of a queue have a due head, the one with the earlier
-transmit time leaves first, and the eastbound one on a tie. Queues with
-a due head are served round-robin, one whole frame at a time. A frame
-leaves as consecutive words on ``rel_*``, 16 bytes a word, with
-``rel_queue`` constant through the frame and ``rel_bytes`` giving the
-bytes of its last word (0 meaning 16). Frames may follow each other with
-no idle cycle, even 64-byte frames from one queue.
+transmit time leaves first, and the eastbound one on a tie. Earlier is
+judged with the same signed 16-bit difference. Queues with a due head are
+served round-robin, one whole frame at a time. A frame picked for release
+leaves even if ``tod`` steps back meanwhile. A frame leaves as
+consecutive words on ``rel_*``, 16 bytes a word, with ``rel_queue``
+constant through the frame and ``rel_bytes`` giving the bytes of its last
+word (0 meaning 16). Frames may follow each other with no idle cycle,
+even 64-byte frames from one queue.
 
 The first word of a frame that becomes due while the port is idle and
-``rel_ready`` is high appears between 4 and 24 cycles after the first
-``tod`` value at or past its transmit time is presented. ``rel_valid``
-and the word stay stable while ``rel_ready`` is low.
+``rel_ready`` is high appears 4 to 24 cycles after the first ``tod``
+value at or past its transmit time. The cycles are counted from the core
+clock edge that first samples that ``tod`` value to the edge after which
+``rel_valid`` shows the word. ``rel_valid`` and the word stay stable
+while ``rel_ready`` is low.
 
 4.7 Add ports
 -------------
 
 A word moves when ``valid`` and ``ready`` are both high at a clock edge.
-An add source presents a frame from its ``sop`` word to its ``eop`` word
-with ``valid`` held high; ``ready`` may go low at any time. Add frames
-carry their four FCS bytes, whose value is ignored, since the FCS is
-recomputed. The frame length rules of 3.2 apply. A frame cut at 2048 bytes is not
-counted as an abort.
+A frame begins when its ``sop`` word is taken. An add source presents a
+frame from its ``sop`` word to its ``eop`` word with ``valid`` held high;
+``ready`` may go low at any time. Add frames carry their four FCS bytes,
+whose value is ignored, since the FCS is recomputed. Add frames are not
+compensated. The frame length rules of 3.2 apply. A frame cut at 2048
+bytes is not counted as an abort.
 
 If ``valid`` goes low inside a frame, the frame is aborted. What has
 already been taken leaves with an inverted FCS (its last word counted as
-eight bytes), the rest of the frame
-(up to the next ``eop``) is discarded, and the abort is counted in
-``ADD_ABORT_E`` or ``ADD_ABORT_W``. A ``sop`` word inside a frame also
-aborts the open frame and starts a new one.
+eight bytes), the rest of the frame (up to the next ``eop``) is
+discarded, and the abort is counted in ``ADD_ABORT_E`` or
+``ADD_ABORT_W``. A ``sop`` word ends the discard of an aborted frame and
+starts a new frame. A ``sop`` word inside a frame also aborts the open
+frame and starts a new one.
 
 An add frame starts only at a transit frame boundary, only when the
 transit hold buffer is empty, and only when the transmit FIFO and the
@@ -397,8 +414,8 @@ Offset    Name                 Type  Reset        Fields
 0x51      SEQ_WDATA            RW    0x00000000   15:0 eAxC ID, 18:16 MAC index
 0x52      SEQ_RDATA            RO    0x00000000   entry read by the last READ
 0x53      SEQ_STATUS           RO    0x00000000   0 BUSY, 1 DONE
-0x60      RX_FRAMES_W          RO    0            frames received on the west port
-0x61      RX_FRAMES_E          RO    0            frames received on the east port
+0x60      RX_FRAMES_W          RO    0            frames received on the west port, in error or not
+0x61      RX_FRAMES_E          RO    0            frames received on the east port, in error or not
 0x62      RX_BAD_W             RO    0            west frames in error
 0x63      RX_BAD_E             RO    0            east frames in error
 0x64      TX_FRAMES_W          RO    0            frames sent on the west port
@@ -414,10 +431,11 @@ Offset    Name                 Type  Reset        Fields
 0x6E      REL_FRAMES           RO    0            frames released
 ========  ===================  ====  ===========  ==================================================
 
-Queue registers exist for q below the number of release queues (8);
-the others in 0x20 to 0x4F read 0. A MAC address is compared with its
-bit 47 as the first bit of the first byte on the line, so MAC_HI[m] bits
-15:8 hold the first byte. Counters are 32 bits, wrap, and are cleared by
+Bits that a register does not define read 0 and ignore writes. Queue
+registers exist for q below the number of release queues (8); the others
+in 0x20 to 0x4F read 0. A MAC address is compared with its bit 47 as the
+first bit of the first byte on the line, so MAC_HI[m] bits 15:8 hold the
+first byte. Counters are 32 bits, wrap, and are cleared by
 core reset only. TX_FRAMES counts frames written into the transmit FIFO.
 STATUS.FREE_ROWS is the number of free release buffer rows, 256 when
 all queues are empty.
@@ -439,11 +457,11 @@ SEQ_CMD     Meaning
 ==========  ==========================================================
 
 READ copies the entry at the index into ``SEQ_RDATA``. ASSIGN writes an
-assigned, unseeded entry for the flow in ``SEQ_WDATA`` at the index
-``eaxc[7:0] ^ (mac_index << 5)``, replacing what was there. FREE clears
-the entry at the index. CLEAR clears the whole table. A command and a
-frame that use the same entry in the same cycle are ordered with the
-command last. An entry reads as below.
+assigned, unseeded entry with next sequence number 0 for the flow in
+``SEQ_WDATA`` at the index ``eaxc[7:0] ^ (mac_index << 5)``, replacing
+what was there. FREE clears the entry at the index. CLEAR clears the
+whole table. A command and a frame that use the same entry in the same
+cycle are ordered with the command last. An entry reads as below.
 
 =======  ===============================
 Bits     Field
@@ -474,11 +492,15 @@ core_rst_n  Clears the lanes' core side, the hold buffers, the release queues
             it. A frame being transmitted ends with /E/ and /T/. ``adde_ready``,
             ``addw_ready`` and ``rel_valid`` are 0 from the third core clock edge
             after ``core_rst_n`` falls until the core has its configuration
-            again, within 100 cycles of cfg_clk after the reset.
+            again, within 100 cycles of cfg_clk after the reset. A sequence
+            command that the reset meets, or that is written during it, ends
+            with DONE. One that had not yet run has no effect, and a READ
+            then returns 0.
 rxw_rst_n,  Clears that port's receiver. A frame in flight from it is ended at
 rxe_rst_n   once on the core side and leaves with an inverted FCS, after at
-            most 8 bytes more. Words received during the reset are ignored, and
-            reception restarts at the next /S/ after it.
+            most 8 bytes more, whose values are free. Words received during
+            the reset are ignored, and reception restarts at the next /S/
+            after it.
 tx_rst_n    Clears both transmitters. Both transmit ports send /I/ during the
             reset. Frames reaching the transmit FIFOs during it are discarded,
             and transmission restarts with the next frame whose first word
