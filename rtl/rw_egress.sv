@@ -216,21 +216,27 @@ module rw_egress
   assign tagged_ok = type_word2 == 16'hAEFE && input_word.data[23:20] == 4'd1
                   && input_word.data[31:24] < 8'd4;
 
-  // The sequence number must lie in the frame: byte 4 of word 2, or byte 0
-  // of word 3 behind a tag. The table is read at every word 2 that may be
-  // looked up, before the type checks are done, so the port address needs
-  // only the slot; the checks decide whether the read is used.
+  // The sequence number must lie ahead of the FCS: byte 4 of word 2 in a
+  // frame of 25 bytes or more, or byte 0 of word 3 in one of 29 or more
+  // behind a tag. The table is read at every word 2 that may be looked up,
+  // before the type checks are done, so the port address needs only the
+  // slot; the checks decide whether the read is used.
   assign lookup_slot = word_two & mac_found;
 
-  assign lookup = lookup_slot
-                & (hdr_vlan ? tagged_ok & ~input_word.eop
-                            : hdr_plain & (~input_word.eop | input_word.bytes == 3'd0 | input_word.bytes >= 3'd5));
+  assign lookup = lookup_slot & ~input_word.eop & (hdr_vlan ? tagged_ok : hdr_plain);
 
   assign lookup_eaxc  = hdr_vlan ? {input_word.data[55:48], input_word.data[63:56]}
                                  : {input_word.data[23:16], input_word.data[31:24]};
   assign lookup_index = lookup_eaxc[7:0] ^ {mac_index, 5'd0};
 
-  assign seq_word = (lookup & ~hdr_vlan) | (input_valid & index == 3'd3 & wait_word3);
+  // Behind a tag the length is known only at word 3, so a word 3 that ends
+  // the frame with fewer than five bytes leaves the number and the entry
+  // alone.
+  logic number_fits;
+
+  assign number_fits = ~input_word.eop | input_word.bytes == 3'd0 | input_word.bytes >= 3'd5;
+
+  assign seq_word = (lookup & ~hdr_vlan) | (input_valid & index == 3'd3 & wait_word3 & number_fits);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -494,9 +500,11 @@ module rw_egress
       command_read  <= {command_read[2:1], command_fire & ~command_write};
       seq_done      <= (command_fire & command_write & command_last) | command_read[3];
 
+      // A lookup ends at its number word, or at the last word of a frame too
+      // short to be renumbered, so that commands never wait on it.
       if (lookup_read[3]) begin
         decided <= 1'b1;
-      end else if (renumber) begin
+      end else if (renumber | (stage_valid[4] & last_stage.eop)) begin
         decided <= 1'b0;
       end
 
