@@ -190,6 +190,8 @@ module calendula_rly
 
   core_cfg_t  cfg;
   logic [31:0] residence;
+  logic [31:0] link_delay_w;
+  logic [31:0] link_delay_e;
   logic       cfg_ready;
   events_t    events;
   logic [8:0] free_rows;
@@ -298,7 +300,9 @@ module calendula_rly
   // core mode
   // The switch's enable changes only while the core clock is stopped, but it
   // is clocked by a synthesizer input, so the core takes it through a
-  // synchronizer and registers the residence time it selects.
+  // synchronizer and registers the residence time it selects. The link
+  // delays are registered with it, so that both parts of the compensation
+  // addend change on one edge and come from one copy.
   sync_bit u_mode_sync (
     .clk (core_clk),
     .d   (mode_10g),
@@ -306,7 +310,9 @@ module calendula_rly
   );
 
   always_ff @(posedge core_clk) begin
-    residence <= mode_10g_core ? cfg.residence_10g : cfg.residence_25g;
+    residence    <= mode_10g_core ? cfg.residence_10g : cfg.residence_25g;
+    link_delay_w <= cfg.link_delay_w;
+    link_delay_e <= cfg.link_delay_e;
   end
 
   // ==========================================================================
@@ -344,7 +350,7 @@ module calendula_rly
     .scan_en     (scan_en),
     .in_valid    (e_rx_valid),
     .in_word     (e_rx_word),
-    .link_delay  (cfg.link_delay_w),
+    .link_delay  (link_delay_w),
     .residence   (residence),
     .copy_en     (cfg.copy_en),
     .queue_en    (cfg.queue_en),
@@ -446,7 +452,7 @@ module calendula_rly
     .scan_en     (scan_en),
     .in_valid    (w_rx_valid),
     .in_word     (w_rx_word),
-    .link_delay  (cfg.link_delay_e),
+    .link_delay  (link_delay_e),
     .residence   (residence),
     .copy_en     (cfg.copy_en),
     .queue_en    (cfg.queue_en),
