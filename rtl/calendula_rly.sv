@@ -315,6 +315,14 @@ module calendula_rly
     link_delay_e <= cfg.link_delay_e;
   end
 
+  // receive hold
+  // The receivers' core side stays in reset until the core has its
+  // configuration again, so that frames arriving before it are discarded
+  // whole, as during the reset, and none meets the copy's reset values.
+  logic rx_core_rst_n;
+
+  assign rx_core_rst_n = core_rst_n_s & cfg_ready;
+
   // ==========================================================================
   // Eastbound lane: west receive to east transmit
   // ==========================================================================
@@ -338,7 +346,7 @@ module calendula_rly
     .pcs_data   (rxw_data),
     .pcs_ctrl   (rxw_ctrl),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n_s),
+    .core_rst_n (rx_core_rst_n),
     .scan_en    (scan_en),
     .out_valid  (e_rx_valid),
     .out_word   (e_rx_word)
@@ -440,7 +448,7 @@ module calendula_rly
     .pcs_data   (rxe_data),
     .pcs_ctrl   (rxe_ctrl),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n_s),
+    .core_rst_n (rx_core_rst_n),
     .scan_en    (scan_en),
     .out_valid  (w_rx_valid),
     .out_word   (w_rx_word)
