@@ -387,12 +387,15 @@ module cfg_core
     .q       (seq_cmd)
   );
 
+  // The result is loaded only while cmd_ack is low, on the edge that raises
+  // it or before, so the bus stays still while the acknowledge crosses. A
+  // reset keeps a completed command's result and answers any other with 0.
   gated_reg #(
     .WIDTH (32)
   ) u_cmd_rdata (
     .clk     (clk),
     .scan_en (scan_en),
-    .en      (rst | cmd_done),
+    .en      ((rst & ~cmd_ack) | cmd_done),
     .d       ((cmd_west ? seq_rdata_w : seq_rdata_e) & {32{~rst}}),
     .q       (cmd_rdata)
   );
