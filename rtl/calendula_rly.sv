@@ -190,6 +190,8 @@ module calendula_rly
 
   core_cfg_t  cfg;
   logic [31:0] residence;
+  logic [31:0] link_delay_w;
+  logic [31:0] link_delay_e;
   logic       cfg_ready;
   events_t    events;
   logic [8:0] free_rows;
@@ -298,7 +300,9 @@ module calendula_rly
   // core mode
   // The switch's enable changes only while the core clock is stopped, but it
   // is clocked by a synthesizer input, so the core takes it through a
-  // synchronizer and registers the residence time it selects.
+  // synchronizer and registers the residence time it selects. The link
+  // delays are registered with it, so that both parts of the compensation
+  // addend change on one edge and come from one copy.
   sync_bit u_mode_sync (
     .clk (core_clk),
     .d   (mode_10g),
@@ -306,8 +310,18 @@ module calendula_rly
   );
 
   always_ff @(posedge core_clk) begin
-    residence <= mode_10g_core ? cfg.residence_10g : cfg.residence_25g;
+    residence    <= mode_10g_core ? cfg.residence_10g : cfg.residence_25g;
+    link_delay_w <= cfg.link_delay_w;
+    link_delay_e <= cfg.link_delay_e;
   end
+
+  // receive hold
+  // The receivers' core side stays in reset until the core has its
+  // configuration again, so that frames arriving before it are discarded
+  // whole, as during the reset, and none meets the copy's reset values.
+  logic rx_core_rst_n;
+
+  assign rx_core_rst_n = core_rst_n_s & cfg_ready;
 
   // ==========================================================================
   // Eastbound lane: west receive to east transmit
@@ -332,7 +346,7 @@ module calendula_rly
     .pcs_data   (rxw_data),
     .pcs_ctrl   (rxw_ctrl),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n_s),
+    .core_rst_n (rx_core_rst_n),
     .scan_en    (scan_en),
     .out_valid  (e_rx_valid),
     .out_word   (e_rx_word)
@@ -344,7 +358,7 @@ module calendula_rly
     .scan_en     (scan_en),
     .in_valid    (e_rx_valid),
     .in_word     (e_rx_word),
-    .link_delay  (cfg.link_delay_w),
+    .link_delay  (link_delay_w),
     .residence   (residence),
     .copy_en     (cfg.copy_en),
     .queue_en    (cfg.queue_en),
@@ -434,7 +448,7 @@ module calendula_rly
     .pcs_data   (rxe_data),
     .pcs_ctrl   (rxe_ctrl),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n_s),
+    .core_rst_n (rx_core_rst_n),
     .scan_en    (scan_en),
     .out_valid  (w_rx_valid),
     .out_word   (w_rx_word)
@@ -446,7 +460,7 @@ module calendula_rly
     .scan_en     (scan_en),
     .in_valid    (w_rx_valid),
     .in_word     (w_rx_word),
-    .link_delay  (cfg.link_delay_e),
+    .link_delay  (link_delay_e),
     .residence   (residence),
     .copy_en     (cfg.copy_en),
     .queue_en    (cfg.queue_en),
