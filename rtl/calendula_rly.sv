@@ -324,6 +324,7 @@ module calendula_rly
   logic         e_eg_valid;
   lane_word_t   e_eg_word;
   logic [4:0]   e_tx_level;
+  logic         e_holding;
   logic         e_tx_write;
 
   rx_front u_rx_front_w (
@@ -373,6 +374,7 @@ module calendula_rly
     .add_bytes     (adde_bytes),
     .tx_level      (e_tx_level),
     .tx_write      (e_tx_write),
+    .holding       (e_holding),
     .out_valid     (e_mg_valid),
     .out_word      (e_mg_word),
     .ev_add_abort  (events.add_abort_e)
@@ -403,6 +405,7 @@ module calendula_rly
     .in_word    (e_eg_word),
     .level      (e_tx_level),
     .write      (e_tx_write),
+    .holding    (e_holding),
     .ev_frame   (events.tx_frame_e),
     .tx_clk     (tx_clk_t),
     .tx_rst_n   (tx_rst_n_s),
@@ -426,6 +429,7 @@ module calendula_rly
   logic         w_eg_valid;
   lane_word_t   w_eg_word;
   logic [4:0]   w_tx_level;
+  logic         w_holding;
   logic         w_tx_write;
 
   rx_front u_rx_front_e (
@@ -475,6 +479,7 @@ module calendula_rly
     .add_bytes     (addw_bytes),
     .tx_level      (w_tx_level),
     .tx_write      (w_tx_write),
+    .holding       (w_holding),
     .out_valid     (w_mg_valid),
     .out_word      (w_mg_word),
     .ev_add_abort  (events.add_abort_w)
@@ -505,6 +510,7 @@ module calendula_rly
     .in_word    (w_eg_word),
     .level      (w_tx_level),
     .write      (w_tx_write),
+    .holding    (w_holding),
     .ev_frame   (events.tx_frame_w),
     .tx_clk     (tx_clk_t),
     .tx_rst_n   (tx_rst_n_s),

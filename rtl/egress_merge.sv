@@ -19,6 +19,7 @@ module egress_merge
   input  logic [2:0]  add_bytes,
   input  logic [4:0]  tx_level,
   input  logic        tx_write,
+  output logic        holding,
   output logic        out_valid,
   output lane_word_t  out_word,
   output logic        ev_add_abort
@@ -560,6 +561,16 @@ module egress_merge
       end
       op_read <= {op_read[2:1], read};
       op_note <= {op_note[2:1], note};
+    end
+  end
+
+  // Transit words waiting in the buffer tell the transmitter that it is
+  // behind, which then leaves out its optional idle words.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holding <= 1'b0;
+    end else begin
+      holding <= stored | pending;
     end
   end
 

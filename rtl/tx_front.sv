@@ -11,6 +11,7 @@ module tx_front
   input  lane_word_t  in_word,
   output logic [4:0]  level,
   output logic        write,
+  input  logic        holding,
   output logic        ev_frame,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
@@ -152,14 +153,23 @@ module tx_front
   assign head_bytes = head_q[66:64];
   assign head_eop   = head_q[67];
 
-  // start threshold and gap waiver, counting the head word
+  // start threshold, counting the head word
   logic [4:0] held;
   logic       start_ready;
-  logic       gap_waived;
 
   assign held        = rd_level + {4'd0, head_valid};
   assign start_ready = head_valid & ((held >= 5'd8) | rd_marked | head_eop);
-  assign gap_waived  = held >= 5'd12;
+
+  // The idle word after a frame is left out while transit words wait in
+  // the merge's hold buffer. The FIFO level cannot tell this, since the
+  // merge's credit keeps it at 9 to 13 words whether or not words wait.
+  logic gap_waived;
+
+  sync_bit u_sync_holding (
+    .clk (tx_clk),
+    .d   (holding),
+    .q   (gap_waived)
+  );
 
   tx_state_t state;
   tx_state_t state_next;
