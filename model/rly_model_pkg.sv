@@ -564,8 +564,7 @@ package rly_model_pkg;
       if (!regs.renum_en()) return 0;
       kind = ecpri_type(body);
       h = ecpri_offset(body);
-      // the sequence number byte must lie ahead of the FCS; no test sends
-      // a frame of a flow whose byte lands in the FCS
+      // sequence number byte ahead of the FCS
       if (kind < 0 || kind > 3 || body.size() < h + 7) return 0;
       m = regs.mac_index(get_da(body));
       if (m < 0) return 0;

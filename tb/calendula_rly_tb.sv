@@ -1479,7 +1479,7 @@ module calendula_rly_tb;
       bit [47:0] mac;
       int tag_a;
       int tag_b;
-      watchdog_ns = 60000.0;
+      watchdog_ns = 80000.0;
       bring_up(1'b0);
       std_config();
 
@@ -1595,6 +1595,7 @@ module calendula_rly_tb;
       f = send_rx(1, iq(16'h0066, 96, 0, 0, MAC_A, 8'd100, 1'b0));
       f = send_rx(1, iq(16'h0066, 96, 0, 0, MAC_A, 8'd120, 1'b0));
       drain(10000.0, 1'b1, "renumber after a core reset");
+      renumber_runts();
       check_counters("renumber", 1'b1);
       $display("FIGURE renumbered_frames %0d", renumbered);
     endtask
@@ -2722,6 +2723,59 @@ module calendula_rly_tb;
       $display("FIGURE tx_idle_words_between_frames %0d", idle_between[0] + idle_between[1]);
     endtask
 
+    // ========================================================================
+    // Test: runts of a renumbered flow
+    // ========================================================================
+
+    // Only a frame whose sequence number byte lies ahead of its FCS takes
+    // part, from 25 bytes untagged and 29 tagged. Each case assigns the flow
+    // afresh, and a whole frame seeds it ahead of the runt. A 64-byte frame
+    // of the flow follows on the same path, and its number shows whether
+    // the runt advanced the entry.
+    task automatic renumber_runt_case(int lane, bit from_add, bytes_t runt, int aborted_words, string what);
+      tb_frame f;
+      bytes_t frame;
+      seq_command(SEQ_ASSIGN, lane, 0, 16'h0A4C, 3'd0);
+      for (int i = 0; i < 3; i++) begin
+        if (i == 1) frame = runt;
+        else frame = iq(16'h0A4C, i == 0 ? 96 : 64, 0, 0, MAC_A, 8'(40 + 30 * i), 1'b0);
+        if (!from_add) f = send_rx(lane, frame);
+        else if (i == 1 && aborted_words > 0) f = send_add_full(lane, frame, aborted_words, 2, -1, 0);
+        else f = send_add(lane, frame);
+      end
+      drain(5000.0, 1'b0, $sformatf("%s, lane %0d", what, lane));
+      seq_command(SEQ_READ, lane, 8'h4C, 16'h0, 3'd0);
+    endtask
+
+    task automatic renumber_runts();
+      int lengths[4] = '{24, 25, 28, 29};
+      for (int lane = 0; lane < 2; lane++) begin
+        // runts from the receive port and from the add port
+        for (int path = 0; path < 2; path++) begin
+          foreach (lengths[k]) begin
+            renumber_runt_case(lane, path[0], iq(16'h0A4C, lengths[k], 0, 0, MAC_A, 8'd55, lengths[k] >= 28), 0,
+                               $sformatf("runt of %0d bytes from the %s port", lengths[k], path == 0 ? "receive" : "add"));
+          end
+        end
+
+        // add frames aborted after three words (24 bytes) and four (32 bytes)
+        for (int words = 3; words <= 4; words++) begin
+          for (int vlan = 0; vlan < 2; vlan++) begin
+            renumber_runt_case(lane, 1'b1, iq(16'h0A4C, 120, 0, 0, MAC_A, 8'd55, vlan[0]), words,
+                               $sformatf("add frame aborted after %0d words", words));
+          end
+        end
+      end
+    endtask
+
+    task automatic test_renumber_runts();
+      watchdog_ns = 60000.0;
+      bring_up(1'b0);
+      std_config();
+      renumber_runts();
+      check_counters("renumber runts", 1'b1);
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2762,6 +2816,7 @@ module calendula_rly_tb;
       "resets_alone": runner.test_resets_alone();
       "resets_min":   runner.test_resets_min();
       "hold":         runner.test_hold();
+      "renumber_runts":     runner.test_renumber_runts();
       default: begin
         fail($sformatf("unknown test %s", name));
         clocks_run = 1'b1;
