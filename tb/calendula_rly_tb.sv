@@ -427,6 +427,7 @@ module calendula_rly_tb;
 
   int fill_next = 11;
   rly_regs alt_regs = null;
+  rly_regs more_regs[$];
   bit      alt_mode = 1'b0;
   real     alt_until_ns = -1.0;
   bit      copy_optional_window = 1'b0;
@@ -434,6 +435,7 @@ module calendula_rly_tb;
   localparam int P_WORKLOAD = 1;
   localparam int P_PLAIN    = 2;
   localparam int P_SMALL    = 3;
+  localparam int P_DELAY    = 4;
 
   bit     rx_run[2] = '{1'b0, 1'b0};
   int     rx_profile[2] = '{0, 0};
@@ -785,6 +787,7 @@ module calendula_rly_tb;
           f.copy_wanted = 1'b0;
         end
       end
+      foreach (more_regs[i]) expect_rx_more(f, more_regs[i], mode_10g);
       if ((copy_optional_window || $realtime <= copy_optional_until_ns) && f.copy_queue >= 0 && !f.err) begin
         f.copy_optional = 1'b1;
         f.copy_wanted = 1'b0;
@@ -892,6 +895,8 @@ module calendula_rly_tb;
           if (pick < 75) return iq(nocopy_id(), $urandom_range(700, 64), 0, 0, MAC_OTHER, 8'($urandom), pick[1]);
           return plain($urandom_range(600, 64));
         end
+        // untagged 68-byte delay frames, each starting in lane 0
+        P_DELAY: return owd(1'b0, {$urandom, $urandom}, 68, 4'd1);
         P_SMALL: begin
           if (pick < 40) return iq(copy_id($urandom_range(QUEUES - 1, 0)), $urandom_range(small_max, 64),
                                    $urandom_range(2000, 300), pick[0] ? 2 : 0, MAC_OTHER, 8'($urandom), pick[1]);
@@ -1390,7 +1395,7 @@ module calendula_rly_tb;
       rly_regs old_values;
       rly_regs new_values;
       int tag;
-      watchdog_ns = 40000.0;
+      watchdog_ns = 80000.0;
       bring_up(1'b0);
       std_config();
       reg_write(R_LINK_W, 32'h1234_5678);
@@ -1465,6 +1470,7 @@ module calendula_rly_tb;
       alt_regs = null;
       #800.0;
       drain(10000.0, 1'b1, "compensation under a register write");
+      register_pair_sweep();
       check_counters("compensation", 1'b1);
       $display("FIGURE owd_frames_checked %0d", owd_out);
     endtask
@@ -2776,6 +2782,99 @@ module calendula_rly_tb;
       check_counters("renumber runts", 1'b1);
     endtask
 
+    // ========================================================================
+    // Test: two registers written in consecutive cycles under delay frames
+    // ========================================================================
+
+    // RESIDENCE_25G, LINK_DELAY_E and LINK_DELAY_W are written in
+    // consecutive cfg_clk cycles while 68-byte delay frames arrive back to
+    // back on both ports. Every frame must carry the sum of one state that
+    // the register file held: before the writes, between two of them or
+    // after all. A write of HORIZON_NS in the cycle ahead starts a copy to
+    // the core, so that the others arrive while it is in flight and the
+    // next copy carries all three. The outcomes stay open until 64 cycles
+    // after the last write has arrived. Rounds start 72 cycles apart, which
+    // steps the writes across the 28.16 ns frame period, and the steps must
+    // leave no gap of a core cycle.
+    task automatic register_pair_sweep();
+      localparam int ROUNDS = 48;
+      localparam int SPACING = 72;
+      rly_regs state[4];
+      bit [7:0] offsets[4] = '{R_HORIZON, R_RES_25G, R_LINK_E, R_LINK_W};
+      bit [31:0] values[4];
+      real period_ns;
+      real write_ns;
+      real latest_ns;
+      real phase[$];
+      real widest;
+      longint write_edge;
+      int tag;
+
+      period_ns = 11.0 * rx_period_ps[1] / 1000.0;
+      start_rx(0, P_DELAY, 1.0);
+      start_rx(1, P_DELAY, 1.0);
+      repeat (40) @(posedge cfg_clk);
+      write_edge = cfg_cycle + 2;
+      for (int round = 0; round < ROUNDS; round++) begin
+        // the ring master drives the first word on edge write_edge
+        while (cfg_cycle < write_edge - 1) @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        now_ns = $realtime;
+        write_ns = $realtime + cfg_half_ns;
+        write_edge += SPACING;
+
+        // write instant within the period of westbound frame starts
+        latest_ns = -1.0;
+        foreach (transit_q[1][i]) begin
+          if (transit_q[1][i].started && transit_q[1][i].start_ns > latest_ns) latest_ns = transit_q[1][i].start_ns;
+        end
+        if (latest_ns >= 0.0) begin
+          phase.push_back(write_ns - latest_ns - period_ns * $floor((write_ns - latest_ns) / period_ns));
+        end
+
+        // states of the register file, the horizon aside, which no delay
+        // frame uses
+        values = '{regs.value[R_HORIZON] ^ 32'h1, $urandom, $urandom, $urandom};
+        regs.write(R_HORIZON, values[0]);
+        state[0] = regs.clone();
+        for (int k = 1; k < 4; k++) begin
+          state[k] = state[k - 1].clone();
+          state[k].write(offsets[k], values[k]);
+        end
+        regs = state[3];
+        foreach (offsets[k]) ring_put(2'd1, 16'h4000 | 16'(offsets[k]), values[k], tag);
+        for (int lane = 0; lane < 2; lane++) begin
+          foreach (transit_q[lane][i]) begin
+            for (int k = 1; k < 4; k++) expect_rx_more(transit_q[lane][i], state[k], mode_10g);
+          end
+        end
+        more_regs = '{state[0], state[1], state[2]};
+        repeat (70) @(posedge cfg_clk);
+        more_regs.delete();
+      end
+      drain(20000.0, 1'b0, "register pair");
+
+      phase.sort();
+      widest = period_ns;
+      if (phase.size() > 0) widest = phase[0] + period_ns - phase[phase.size() - 1];
+      for (int i = 1; i < phase.size(); i++) begin
+        if (phase[i] - phase[i - 1] > widest) widest = phase[i] - phase[i - 1];
+      end
+      $display("FIGURE register_pair_widest_step_ps %0d", int'(widest * 1000.0));
+      if (phase.size() < ROUNDS || widest > core_period_ns) begin
+        fail($sformatf("register pair: %0d writes placed, leaving %0.2f ns of the frame period untried",
+                       phase.size(), widest));
+      end
+    endtask
+
+    task automatic test_register_pair();
+      watchdog_ns = 80000.0;
+      bring_up(1'b0);
+      std_config();
+      register_pair_sweep();
+      check_counters("register pair", 1'b1);
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2817,6 +2916,7 @@ module calendula_rly_tb;
       "resets_min":   runner.test_resets_min();
       "hold":         runner.test_hold();
       "renumber_runts":     runner.test_renumber_runts();
+      "register_pair":      runner.test_register_pair();
       default: begin
         fail($sformatf("unknown test %s", name));
         clocks_run = 1'b1;

@@ -82,6 +82,7 @@ package rly_tb_pkg;
     bytes_t body;
     bytes_t body_alt;
     bit     has_alt;
+    rly_rx_result more[$];
     bytes_t dont_care;
     bit     err;
     bit     may_lose;
@@ -442,6 +443,22 @@ package rly_tb_pkg;
     f.has_alt = 1'b1;
   endfunction
 
+  // A further accepted outcome, for a frame that meets more than one
+  // register write.
+  function automatic void expect_rx_more(tb_frame f, rly_regs other_regs, bit other_mode);
+    rly_rx_result r;
+    int ctrl_at[$];
+    r = rx_frame(f.sent, ctrl_at, 1'b1, f.lane == 1, other_regs, other_mode);
+    f.more.push_back(r);
+  endfunction
+
+  // accepted outcomes in turn: the body, the other outcome, then the further ones
+  function automatic bytes_t outcome(tb_frame f, int k);
+    if (k == 0) return f.body;
+    if (f.has_alt && k == 1) return f.body_alt;
+    return f.more[k - (f.has_alt ? 2 : 1)].body;
+  endfunction
+
   // ==========================================================================
   // Transmit scoreboard
   // ==========================================================================
@@ -469,8 +486,8 @@ package rly_tb_pkg;
     if (n < 5) return !f.from_add && f.err && n == f.length && fcs_only_inverted(got);
     for (int i = 0; i < n - 4; i++) out_body.push_back(got[i]);
 
-    for (int variant = 0; variant < (f.has_alt ? 2 : 1); variant++) begin
-      want = variant == 0 ? f.body : f.body_alt;
+    for (int variant = 0; variant < (f.has_alt ? 2 : 1) + f.more.size(); variant++) begin
+      want = outcome(f, variant);
       result = seq[lane].lookup(want, regs, index);
       if (result == 2) want[ecpri_offset(want) + 6] = seq[lane].next[index];
       ok = 1'b0;
@@ -490,7 +507,7 @@ package rly_tb_pkg;
       end
 
       if (ok) begin
-        want = variant == 0 ? f.body : f.body_alt;
+        want = outcome(f, variant);
         if (result == 2) renumbered++;
         pass = seq[lane].renumber(want, regs);
         if (pass) counts[lane == 0 ? C_RENUM_PASS_E : C_RENUM_PASS_W]++;
