@@ -2583,7 +2583,7 @@ module calendula_rly_tb;
     // ========================================================================
 
     task automatic test_resets_alone();
-      watchdog_ns = 80000.0;
+      watchdog_ns = 120000.0;
       bring_up(1'b0);
       std_config();
       seq_command(SEQ_ASSIGN, 0, 0, 16'h0042, 3'd0);
@@ -2605,6 +2605,7 @@ module calendula_rly_tb;
       check_counters("resets alone", 1'b1);
       $display("FIGURE core_reset_cycles_checked %0d", quiet_cycles);
       $display("FIGURE core_reset_last_high_cycle %0d", quiet_fall_max);
+      reset_first_frames();
     endtask
 
     // ========================================================================
@@ -2875,6 +2876,71 @@ module calendula_rly_tb;
       check_counters("register pair", 1'b1);
     endtask
 
+    // ========================================================================
+    // Test: frames at the end of a core reset
+    // ========================================================================
+
+    // With both link delays, the residence time and queue 0 away from their
+    // reset values, a delay frame's /S/ reaches one receive port within
+    // 20 ns of core_rst_n rising, and traffic on both ports follows. Every
+    // frame that leaves must carry the register values, and a copy that is
+    // stored must be released as received.
+    task automatic reset_first_frames();
+      tb_frame first;
+      int port;
+      real release_ns;
+      int offsets[$];
+      bit [31:0] values[$];
+
+      // queue 0 takes every eAxC ID
+      offsets = '{R_LINK_W, R_LINK_E, R_RES_25G, R_QUEUE, R_QUEUE + 1};
+      values = '{32'h1234_5678, 32'h0BCD_EF01, 32'h00A5_0000, 32'h0000_0000, 32'h0000_0001};
+      reg_write_burst(offsets, values);
+      settle();
+
+      for (int round = 0; round < 6; round++) begin
+        port = round % 2;
+        now_ns = $realtime;
+        core_reset_from_ns = $realtime;
+        core_quiet_from_ns = $realtime + 10.0 * core_period_ns;
+        core_quiet_to_ns = $realtime + 1000.0;
+        set_reset(K_CORE, 1'b0);
+        #1000.0;
+
+        // A frame whose /S/ comes in the first 3 us after the reset may be
+        // discarded whole, with its copy. The core has its configuration
+        // again within 100 cfg_clk cycles, and the rest is margin.
+        lose_until_ns[0] = $realtime + 3000.0;
+        lose_until_ns[1] = lose_until_ns[0];
+        lose_copies = 1'b1;
+        set_reset(K_CORE, 1'b1);
+        release_ns = $realtime;
+        now_ns = release_ns;
+        model_reset_core();
+        drop_all_copies();
+        core_reset_from_ns = 1.0e12;
+        core_quiet_from_ns = 1.0e12;
+        core_quiet_to_ns = -1.0;
+
+        #(3.0 + 7.5 * real'(round / 2));
+        first = send_rx(port, owd(round[1], {$urandom, $urandom}, $urandom_range(96, 64), 4'd1));
+        start_rx(0, P_SMALL, 0.8);
+        start_rx(1, P_SMALL, 0.8);
+        wait_frame(first, 1'b0, 100.0);
+        $display("reset: delay frame /S/ on port %0d at %0.1f ns after core_rst_n rose", port, first.start_ns - release_ns);
+        #3500.0;
+        drain(12000.0, 1'b1, "frames at the end of a core reset");
+        lose_copies = 1'b0;
+      end
+    endtask
+
+    task automatic test_reset_first_frames();
+      watchdog_ns = 80000.0;
+      bring_up(1'b0);
+      std_config();
+      reset_first_frames();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2917,6 +2983,7 @@ module calendula_rly_tb;
       "hold":         runner.test_hold();
       "renumber_runts":     runner.test_renumber_runts();
       "register_pair":      runner.test_register_pair();
+      "reset_first_frames": runner.test_reset_first_frames();
       default: begin
         fail($sformatf("unknown test %s", name));
         clocks_run = 1'b1;
