@@ -2616,7 +2616,7 @@ module calendula_rly_tb;
       tb_frame f;
       tb_frame probe[2];
       int tag;
-      watchdog_ns = 120000.0;
+      watchdog_ns = 180000.0;
       bring_up(1'b0);
       std_config();
       seq_command(SEQ_ASSIGN, 0, 0, 16'h0042, 3'd0);
@@ -2671,6 +2671,8 @@ module calendula_rly_tb;
       check_counters("resets at minimum length", 1'b1);
       $display("FIGURE core_reset_cycles_checked %0d", quiet_cycles);
       $display("FIGURE core_reset_last_high_cycle %0d", quiet_fall_max);
+      seq_read_reset_sweep();
+      check_counters("sequence READ against a core reset");
     endtask
 
     // ========================================================================
@@ -2941,6 +2943,124 @@ module calendula_rly_tb;
       reset_first_frames();
     endtask
 
+    // ========================================================================
+    // Test: sequence READ against a core reset
+    // ========================================================================
+
+    // A READ of a seeded entry, with core_rst_n falling at swept instants
+    // around the READ's completion. Every READ must end with DONE and give
+    // the entry, or 0 if the reset came before the READ ran. The register
+    // file's edge that sets DONE is found by reading SEQ_STATUS in every
+    // cycle: a ring read driven on one cfg_clk edge returns the register as
+    // it stands after the next. The acknowledge reaches the register file
+    // through a two-flop synchronizer, so a reset that falls less than one
+    // cfg_clk cycle before that edge came after the core had answered, and
+    // the READ must give the entry.
+    task automatic seq_read_point(int table_sel, real reset_after_ns, bit with_reset, output real done_after_ns,
+                                  output bit [31:0] result);
+      localparam int POLLS = 24;
+      int tags[$];
+      int tag;
+      real write_ns;
+      bit [31:0] status;
+
+      while (ring_send.size() > 0) @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      write_ns = $realtime + cfg_half_ns;
+      ring_put(2'd1, 16'h4000 | 16'(R_SEQ_CMD), (SEQ_READ << 12) | (table_sel << 8) | 8'hDF, tag);
+      for (int i = 0; i < POLLS; i++) begin
+        ring_put(2'd0, 16'h4000 | 16'(R_SEQ_STATUS), 32'h0, tag);
+        tags.push_back(tag);
+      end
+
+      if (with_reset) begin
+        #(write_ns + reset_after_ns - $realtime);
+        now_ns = $realtime;
+        core_reset_from_ns = $realtime;
+        core_quiet_from_ns = $realtime + 10.0 * core_period_ns;
+        core_quiet_to_ns = $realtime + 1000.0;
+        set_reset(K_CORE, 1'b0);
+        #1000.0;
+        set_reset(K_CORE, 1'b1);
+        now_ns = $realtime;
+        model_reset_core();
+        core_reset_from_ns = 1.0e12;
+        core_quiet_from_ns = 1.0e12;
+        core_quiet_to_ns = -1.0;
+      end
+
+      // first poll that shows DONE
+      done_after_ns = 1.0e9;
+      foreach (tags[i]) begin
+        ring_wait(tags[i]);
+        if (done_after_ns > 1.0e8 && ring_result.exists(tags[i]) && ring_result[tags[i]][1:0] == 2'b10) begin
+          done_after_ns = 10.0 * real'(i + 2);
+        end
+      end
+      status = 32'h0;
+      for (int i = 0; i < 400 && done_after_ns > 1.0e8 && status[1:0] != 2'b10; i++) reg_read(R_SEQ_STATUS, status);
+      now_ns = $realtime;
+      if (done_after_ns > 1.0e8 && status[1:0] != 2'b10) begin
+        fail($sformatf("SEQ_CMD READ of table %0d: DONE not seen (status %08x)", table_sel, status));
+      end
+      reg_read(R_SEQ_RDATA, result);
+    endtask
+
+    task automatic seq_read_reset_sweep();
+      bit [31:0] entry;
+      bit [31:0] got;
+      real done_ns;
+      real done_cal_ns;
+      real reset_ns;
+      int table_sel;
+      int answered;
+      tb_frame f;
+
+      // when DONE rises without a reset
+      seq_command(SEQ_ASSIGN, 0, 0, 16'hFFFF, 3'd1);
+      seq_read_point(0, 0.0, 1'b0, done_cal_ns, got);
+      $display("sweep: READ done %0.0f ns after SEQ_CMD is driven", done_cal_ns);
+
+      answered = 0;
+      for (int step = 0; step < 15; step++) begin
+        table_sel = step % 2;
+        reset_ns = done_cal_ns - 30.0 + 2.5 * real'(step);
+
+        // a seeded entry with every field set: next number 0xFF behind MAC_B
+        seq_command(SEQ_ASSIGN, table_sel, 0, 16'hFFFF, 3'd1);
+        f = send_rx(table_sel, iq(16'hFFFF, 64, 0, 0, MAC_B, 8'hFE, 1'b0));
+        drain(5000.0, 1'b0, "READ against a core reset, seeding frame");
+        seq_command(SEQ_READ, table_sel, 8'hDF, 16'h0, 3'd0);
+        entry = seq[table_sel].read(8'hDF);
+
+        seq_read_point(table_sel, reset_ns, 1'b1, done_ns, got);
+        now_ns = $realtime;
+        if (verbose) $display("sweep: core_rst_n %0.1f ns, DONE %0.1f ns after SEQ_CMD, SEQ_RDATA %08x", reset_ns,
+                              done_ns, got);
+        if (got != entry && got != 32'h0) begin
+          fail($sformatf("READ with core_rst_n falling %0.1f ns after SEQ_CMD: SEQ_RDATA reads %08x, neither the entry %08x nor 0",
+                         reset_ns, got, entry));
+        end else if (reset_ns > done_ns - 10.0 && got != entry) begin
+          fail($sformatf("READ answered before core_rst_n fell (%0.1f ns after SEQ_CMD, DONE at %0.1f ns): SEQ_RDATA reads %08x, expected the entry %08x",
+                         reset_ns, done_ns, got, entry));
+        end
+        if (reset_ns > done_ns - 10.0 && reset_ns < done_ns) answered++;
+
+        // the core has its configuration again before the next frame
+        repeat (100) @(posedge cfg_clk);
+      end
+      $display("FIGURE seq_read_resets_while_crossing %0d", answered);
+      if (answered == 0) fail("READ against a core reset: no reset fell while an answered READ crossed");
+    endtask
+
+    task automatic test_reset_seq_read();
+      watchdog_ns = 80000.0;
+      bring_up(1'b0);
+      std_config();
+      seq_read_reset_sweep();
+      check_counters("sequence READ against a core reset");
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2984,6 +3104,7 @@ module calendula_rly_tb;
       "renumber_runts":     runner.test_renumber_runts();
       "register_pair":      runner.test_register_pair();
       "reset_first_frames": runner.test_reset_first_frames();
+      "reset_seq_read":     runner.test_reset_seq_read();
       default: begin
         fail($sformatf("unknown test %s", name));
         clocks_run = 1'b1;
