@@ -427,6 +427,7 @@ module calendula_rly_tb;
 
   int fill_next = 11;
   rly_regs alt_regs = null;
+  rly_regs more_regs[$];
   bit      alt_mode = 1'b0;
   real     alt_until_ns = -1.0;
   bit      copy_optional_window = 1'b0;
@@ -434,6 +435,7 @@ module calendula_rly_tb;
   localparam int P_WORKLOAD = 1;
   localparam int P_PLAIN    = 2;
   localparam int P_SMALL    = 3;
+  localparam int P_DELAY    = 4;
 
   bit     rx_run[2] = '{1'b0, 1'b0};
   int     rx_profile[2] = '{0, 0};
@@ -785,6 +787,7 @@ module calendula_rly_tb;
           f.copy_wanted = 1'b0;
         end
       end
+      foreach (more_regs[i]) expect_rx_more(f, more_regs[i], mode_10g);
       if ((copy_optional_window || $realtime <= copy_optional_until_ns) && f.copy_queue >= 0 && !f.err) begin
         f.copy_optional = 1'b1;
         f.copy_wanted = 1'b0;
@@ -892,6 +895,8 @@ module calendula_rly_tb;
           if (pick < 75) return iq(nocopy_id(), $urandom_range(700, 64), 0, 0, MAC_OTHER, 8'($urandom), pick[1]);
           return plain($urandom_range(600, 64));
         end
+        // untagged 68-byte delay frames, each starting in lane 0
+        P_DELAY: return owd(1'b0, {$urandom, $urandom}, 68, 4'd1);
         P_SMALL: begin
           if (pick < 40) return iq(copy_id($urandom_range(QUEUES - 1, 0)), $urandom_range(small_max, 64),
                                    $urandom_range(2000, 300), pick[0] ? 2 : 0, MAC_OTHER, 8'($urandom), pick[1]);
@@ -1390,7 +1395,7 @@ module calendula_rly_tb;
       rly_regs old_values;
       rly_regs new_values;
       int tag;
-      watchdog_ns = 40000.0;
+      watchdog_ns = 80000.0;
       bring_up(1'b0);
       std_config();
       reg_write(R_LINK_W, 32'h1234_5678);
@@ -1465,6 +1470,7 @@ module calendula_rly_tb;
       alt_regs = null;
       #800.0;
       drain(10000.0, 1'b1, "compensation under a register write");
+      register_pair_sweep();
       check_counters("compensation", 1'b1);
       $display("FIGURE owd_frames_checked %0d", owd_out);
     endtask
@@ -1479,7 +1485,7 @@ module calendula_rly_tb;
       bit [47:0] mac;
       int tag_a;
       int tag_b;
-      watchdog_ns = 60000.0;
+      watchdog_ns = 80000.0;
       bring_up(1'b0);
       std_config();
 
@@ -1595,6 +1601,7 @@ module calendula_rly_tb;
       f = send_rx(1, iq(16'h0066, 96, 0, 0, MAC_A, 8'd100, 1'b0));
       f = send_rx(1, iq(16'h0066, 96, 0, 0, MAC_A, 8'd120, 1'b0));
       drain(10000.0, 1'b1, "renumber after a core reset");
+      renumber_runts();
       check_counters("renumber", 1'b1);
       $display("FIGURE renumbered_frames %0d", renumbered);
     endtask
@@ -2576,7 +2583,7 @@ module calendula_rly_tb;
     // ========================================================================
 
     task automatic test_resets_alone();
-      watchdog_ns = 80000.0;
+      watchdog_ns = 120000.0;
       bring_up(1'b0);
       std_config();
       seq_command(SEQ_ASSIGN, 0, 0, 16'h0042, 3'd0);
@@ -2598,6 +2605,7 @@ module calendula_rly_tb;
       check_counters("resets alone", 1'b1);
       $display("FIGURE core_reset_cycles_checked %0d", quiet_cycles);
       $display("FIGURE core_reset_last_high_cycle %0d", quiet_fall_max);
+      reset_first_frames();
     endtask
 
     // ========================================================================
@@ -2608,7 +2616,7 @@ module calendula_rly_tb;
       tb_frame f;
       tb_frame probe[2];
       int tag;
-      watchdog_ns = 120000.0;
+      watchdog_ns = 180000.0;
       bring_up(1'b0);
       std_config();
       seq_command(SEQ_ASSIGN, 0, 0, 16'h0042, 3'd0);
@@ -2663,6 +2671,8 @@ module calendula_rly_tb;
       check_counters("resets at minimum length", 1'b1);
       $display("FIGURE core_reset_cycles_checked %0d", quiet_cycles);
       $display("FIGURE core_reset_last_high_cycle %0d", quiet_fall_max);
+      seq_read_reset_sweep();
+      check_counters("sequence READ against a core reset");
     endtask
 
     // ========================================================================
@@ -2722,6 +2732,335 @@ module calendula_rly_tb;
       $display("FIGURE tx_idle_words_between_frames %0d", idle_between[0] + idle_between[1]);
     endtask
 
+    // ========================================================================
+    // Test: runts of a renumbered flow
+    // ========================================================================
+
+    // Only a frame whose sequence number byte lies ahead of its FCS takes
+    // part, from 25 bytes untagged and 29 tagged. Each case assigns the flow
+    // afresh, and a whole frame seeds it ahead of the runt. A 64-byte frame
+    // of the flow follows on the same path, and its number shows whether
+    // the runt advanced the entry.
+    task automatic renumber_runt_case(int lane, bit from_add, bytes_t runt, int aborted_words, string what);
+      tb_frame f;
+      bytes_t frame;
+      seq_command(SEQ_ASSIGN, lane, 0, 16'h0A4C, 3'd0);
+      for (int i = 0; i < 3; i++) begin
+        if (i == 1) frame = runt;
+        else frame = iq(16'h0A4C, i == 0 ? 96 : 64, 0, 0, MAC_A, 8'(40 + 30 * i), 1'b0);
+        if (!from_add) f = send_rx(lane, frame);
+        else if (i == 1 && aborted_words > 0) f = send_add_full(lane, frame, aborted_words, 2, -1, 0);
+        else f = send_add(lane, frame);
+      end
+      drain(5000.0, 1'b0, $sformatf("%s, lane %0d", what, lane));
+      seq_command(SEQ_READ, lane, 8'h4C, 16'h0, 3'd0);
+    endtask
+
+    task automatic renumber_runts();
+      int lengths[4] = '{24, 25, 28, 29};
+      for (int lane = 0; lane < 2; lane++) begin
+        // runts from the receive port and from the add port
+        for (int path = 0; path < 2; path++) begin
+          foreach (lengths[k]) begin
+            renumber_runt_case(lane, path[0], iq(16'h0A4C, lengths[k], 0, 0, MAC_A, 8'd55, lengths[k] >= 28), 0,
+                               $sformatf("runt of %0d bytes from the %s port", lengths[k], path == 0 ? "receive" : "add"));
+          end
+        end
+
+        // add frames aborted after three words (24 bytes) and four (32 bytes)
+        for (int words = 3; words <= 4; words++) begin
+          for (int vlan = 0; vlan < 2; vlan++) begin
+            renumber_runt_case(lane, 1'b1, iq(16'h0A4C, 120, 0, 0, MAC_A, 8'd55, vlan[0]), words,
+                               $sformatf("add frame aborted after %0d words", words));
+          end
+        end
+      end
+    endtask
+
+    task automatic test_renumber_runts();
+      watchdog_ns = 60000.0;
+      bring_up(1'b0);
+      std_config();
+      renumber_runts();
+      check_counters("renumber runts", 1'b1);
+    endtask
+
+    // ========================================================================
+    // Test: two registers written in consecutive cycles under delay frames
+    // ========================================================================
+
+    // RESIDENCE_25G, LINK_DELAY_E and LINK_DELAY_W are written in
+    // consecutive cfg_clk cycles while 68-byte delay frames arrive back to
+    // back on both ports. Every frame must carry the sum of one state that
+    // the register file held: before the writes, between two of them or
+    // after all. A write of HORIZON_NS in the cycle ahead starts a copy to
+    // the core, so that the others arrive while it is in flight and the
+    // next copy carries all three. The outcomes stay open until 64 cycles
+    // after the last write has arrived. Rounds start 72 cycles apart, which
+    // steps the writes across the 28.16 ns frame period, and the steps must
+    // leave no gap of a core cycle.
+    task automatic register_pair_sweep();
+      localparam int ROUNDS = 48;
+      localparam int SPACING = 72;
+      rly_regs state[4];
+      bit [7:0] offsets[4] = '{R_HORIZON, R_RES_25G, R_LINK_E, R_LINK_W};
+      bit [31:0] values[4];
+      real period_ns;
+      real write_ns;
+      real latest_ns;
+      real phase[$];
+      real widest;
+      longint write_edge;
+      int tag;
+
+      period_ns = 11.0 * rx_period_ps[1] / 1000.0;
+      start_rx(0, P_DELAY, 1.0);
+      start_rx(1, P_DELAY, 1.0);
+      repeat (40) @(posedge cfg_clk);
+      write_edge = cfg_cycle + 2;
+      for (int round = 0; round < ROUNDS; round++) begin
+        // the ring master drives the first word on edge write_edge
+        while (cfg_cycle < write_edge - 1) @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        now_ns = $realtime;
+        write_ns = $realtime + cfg_half_ns;
+        write_edge += SPACING;
+
+        // write instant within the period of westbound frame starts
+        latest_ns = -1.0;
+        foreach (transit_q[1][i]) begin
+          if (transit_q[1][i].started && transit_q[1][i].start_ns > latest_ns) latest_ns = transit_q[1][i].start_ns;
+        end
+        if (latest_ns >= 0.0) begin
+          phase.push_back(write_ns - latest_ns - period_ns * $floor((write_ns - latest_ns) / period_ns));
+        end
+
+        // states of the register file, the horizon aside, which no delay
+        // frame uses
+        values = '{regs.value[R_HORIZON] ^ 32'h1, $urandom, $urandom, $urandom};
+        regs.write(R_HORIZON, values[0]);
+        state[0] = regs.clone();
+        for (int k = 1; k < 4; k++) begin
+          state[k] = state[k - 1].clone();
+          state[k].write(offsets[k], values[k]);
+        end
+        regs = state[3];
+        foreach (offsets[k]) ring_put(2'd1, 16'h4000 | 16'(offsets[k]), values[k], tag);
+        for (int lane = 0; lane < 2; lane++) begin
+          foreach (transit_q[lane][i]) begin
+            for (int k = 1; k < 4; k++) expect_rx_more(transit_q[lane][i], state[k], mode_10g);
+          end
+        end
+        more_regs = '{state[0], state[1], state[2]};
+        repeat (70) @(posedge cfg_clk);
+        more_regs.delete();
+      end
+      drain(20000.0, 1'b0, "register pair");
+
+      phase.sort();
+      widest = period_ns;
+      if (phase.size() > 0) widest = phase[0] + period_ns - phase[phase.size() - 1];
+      for (int i = 1; i < phase.size(); i++) begin
+        if (phase[i] - phase[i - 1] > widest) widest = phase[i] - phase[i - 1];
+      end
+      $display("FIGURE register_pair_widest_step_ps %0d", int'(widest * 1000.0));
+      if (phase.size() < ROUNDS || widest > core_period_ns) begin
+        fail($sformatf("register pair: %0d writes placed, leaving %0.2f ns of the frame period untried",
+                       phase.size(), widest));
+      end
+    endtask
+
+    task automatic test_register_pair();
+      watchdog_ns = 80000.0;
+      bring_up(1'b0);
+      std_config();
+      register_pair_sweep();
+      check_counters("register pair", 1'b1);
+    endtask
+
+    // ========================================================================
+    // Test: frames at the end of a core reset
+    // ========================================================================
+
+    // With both link delays, the residence time and queue 0 away from their
+    // reset values, a delay frame's /S/ reaches one receive port within
+    // 20 ns of core_rst_n rising, and traffic on both ports follows. Every
+    // frame that leaves must carry the register values, and a copy that is
+    // stored must be released as received.
+    task automatic reset_first_frames();
+      tb_frame first;
+      int port;
+      real release_ns;
+      int offsets[$];
+      bit [31:0] values[$];
+
+      // queue 0 takes every eAxC ID
+      offsets = '{R_LINK_W, R_LINK_E, R_RES_25G, R_QUEUE, R_QUEUE + 1};
+      values = '{32'h1234_5678, 32'h0BCD_EF01, 32'h00A5_0000, 32'h0000_0000, 32'h0000_0001};
+      reg_write_burst(offsets, values);
+      settle();
+
+      for (int round = 0; round < 6; round++) begin
+        port = round % 2;
+        now_ns = $realtime;
+        core_reset_from_ns = $realtime;
+        core_quiet_from_ns = $realtime + 10.0 * core_period_ns;
+        core_quiet_to_ns = $realtime + 1000.0;
+        set_reset(K_CORE, 1'b0);
+        #1000.0;
+
+        // A frame whose /S/ comes in the first 3 us after the reset may be
+        // discarded whole, with its copy. The core has its configuration
+        // again within 100 cfg_clk cycles, and the rest is margin.
+        lose_until_ns[0] = $realtime + 3000.0;
+        lose_until_ns[1] = lose_until_ns[0];
+        lose_copies = 1'b1;
+        set_reset(K_CORE, 1'b1);
+        release_ns = $realtime;
+        now_ns = release_ns;
+        model_reset_core();
+        drop_all_copies();
+        core_reset_from_ns = 1.0e12;
+        core_quiet_from_ns = 1.0e12;
+        core_quiet_to_ns = -1.0;
+
+        #(3.0 + 7.5 * real'(round / 2));
+        first = send_rx(port, owd(round[1], {$urandom, $urandom}, $urandom_range(96, 64), 4'd1));
+        start_rx(0, P_SMALL, 0.8);
+        start_rx(1, P_SMALL, 0.8);
+        wait_frame(first, 1'b0, 100.0);
+        $display("reset: delay frame /S/ on port %0d at %0.1f ns after core_rst_n rose", port, first.start_ns - release_ns);
+        #3500.0;
+        drain(12000.0, 1'b1, "frames at the end of a core reset");
+        lose_copies = 1'b0;
+      end
+    endtask
+
+    task automatic test_reset_first_frames();
+      watchdog_ns = 80000.0;
+      bring_up(1'b0);
+      std_config();
+      reset_first_frames();
+    endtask
+
+    // ========================================================================
+    // Test: sequence READ against a core reset
+    // ========================================================================
+
+    // A READ of a seeded entry, with core_rst_n falling at swept instants
+    // around the READ's completion. Every READ must end with DONE and give
+    // the entry, or 0 if the reset came before the READ ran. The register
+    // file's edge that sets DONE is found by reading SEQ_STATUS in every
+    // cycle: a ring read driven on one cfg_clk edge returns the register as
+    // it stands after the next. The acknowledge reaches the register file
+    // through a two-flop synchronizer, so a reset that falls less than one
+    // cfg_clk cycle before that edge came after the core had answered, and
+    // the READ must give the entry.
+    task automatic seq_read_point(int table_sel, real reset_after_ns, bit with_reset, output real done_after_ns,
+                                  output bit [31:0] result);
+      localparam int POLLS = 24;
+      int tags[$];
+      int tag;
+      real write_ns;
+      bit [31:0] status;
+
+      while (ring_send.size() > 0) @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      write_ns = $realtime + cfg_half_ns;
+      ring_put(2'd1, 16'h4000 | 16'(R_SEQ_CMD), (SEQ_READ << 12) | (table_sel << 8) | 8'hDF, tag);
+      for (int i = 0; i < POLLS; i++) begin
+        ring_put(2'd0, 16'h4000 | 16'(R_SEQ_STATUS), 32'h0, tag);
+        tags.push_back(tag);
+      end
+
+      if (with_reset) begin
+        #(write_ns + reset_after_ns - $realtime);
+        now_ns = $realtime;
+        core_reset_from_ns = $realtime;
+        core_quiet_from_ns = $realtime + 10.0 * core_period_ns;
+        core_quiet_to_ns = $realtime + 1000.0;
+        set_reset(K_CORE, 1'b0);
+        #1000.0;
+        set_reset(K_CORE, 1'b1);
+        now_ns = $realtime;
+        model_reset_core();
+        core_reset_from_ns = 1.0e12;
+        core_quiet_from_ns = 1.0e12;
+        core_quiet_to_ns = -1.0;
+      end
+
+      // first poll that shows DONE
+      done_after_ns = 1.0e9;
+      foreach (tags[i]) begin
+        ring_wait(tags[i]);
+        if (done_after_ns > 1.0e8 && ring_result.exists(tags[i]) && ring_result[tags[i]][1:0] == 2'b10) begin
+          done_after_ns = 10.0 * real'(i + 2);
+        end
+      end
+      status = 32'h0;
+      for (int i = 0; i < 400 && done_after_ns > 1.0e8 && status[1:0] != 2'b10; i++) reg_read(R_SEQ_STATUS, status);
+      now_ns = $realtime;
+      if (done_after_ns > 1.0e8 && status[1:0] != 2'b10) begin
+        fail($sformatf("SEQ_CMD READ of table %0d: DONE not seen (status %08x)", table_sel, status));
+      end
+      reg_read(R_SEQ_RDATA, result);
+    endtask
+
+    task automatic seq_read_reset_sweep();
+      bit [31:0] entry;
+      bit [31:0] got;
+      real done_ns;
+      real done_cal_ns;
+      real reset_ns;
+      int table_sel;
+      int answered;
+      tb_frame f;
+
+      // when DONE rises without a reset
+      seq_command(SEQ_ASSIGN, 0, 0, 16'hFFFF, 3'd1);
+      seq_read_point(0, 0.0, 1'b0, done_cal_ns, got);
+      $display("sweep: READ done %0.0f ns after SEQ_CMD is driven", done_cal_ns);
+
+      answered = 0;
+      for (int step = 0; step < 15; step++) begin
+        table_sel = step % 2;
+        reset_ns = done_cal_ns - 30.0 + 2.5 * real'(step);
+
+        // a seeded entry with every field set: next number 0xFF behind MAC_B
+        seq_command(SEQ_ASSIGN, table_sel, 0, 16'hFFFF, 3'd1);
+        f = send_rx(table_sel, iq(16'hFFFF, 64, 0, 0, MAC_B, 8'hFE, 1'b0));
+        drain(5000.0, 1'b0, "READ against a core reset, seeding frame");
+        seq_command(SEQ_READ, table_sel, 8'hDF, 16'h0, 3'd0);
+        entry = seq[table_sel].read(8'hDF);
+
+        seq_read_point(table_sel, reset_ns, 1'b1, done_ns, got);
+        now_ns = $realtime;
+        if (verbose) $display("sweep: core_rst_n %0.1f ns, DONE %0.1f ns after SEQ_CMD, SEQ_RDATA %08x", reset_ns,
+                              done_ns, got);
+        if (got != entry && got != 32'h0) begin
+          fail($sformatf("READ with core_rst_n falling %0.1f ns after SEQ_CMD: SEQ_RDATA reads %08x, neither the entry %08x nor 0",
+                         reset_ns, got, entry));
+        end else if (reset_ns > done_ns - 10.0 && got != entry) begin
+          fail($sformatf("READ answered before core_rst_n fell (%0.1f ns after SEQ_CMD, DONE at %0.1f ns): SEQ_RDATA reads %08x, expected the entry %08x",
+                         reset_ns, done_ns, got, entry));
+        end
+        if (reset_ns > done_ns - 10.0 && reset_ns < done_ns) answered++;
+
+        // the core has its configuration again before the next frame
+        repeat (100) @(posedge cfg_clk);
+      end
+      $display("FIGURE seq_read_resets_while_crossing %0d", answered);
+      if (answered == 0) fail("READ against a core reset: no reset fell while an answered READ crossed");
+    endtask
+
+    task automatic test_reset_seq_read();
+      watchdog_ns = 80000.0;
+      bring_up(1'b0);
+      std_config();
+      seq_read_reset_sweep();
+      check_counters("sequence READ against a core reset");
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2762,6 +3101,10 @@ module calendula_rly_tb;
       "resets_alone": runner.test_resets_alone();
       "resets_min":   runner.test_resets_min();
       "hold":         runner.test_hold();
+      "renumber_runts":     runner.test_renumber_runts();
+      "register_pair":      runner.test_register_pair();
+      "reset_first_frames": runner.test_reset_first_frames();
+      "reset_seq_read":     runner.test_reset_seq_read();
       default: begin
         fail($sformatf("unknown test %s", name));
         clocks_run = 1'b1;
