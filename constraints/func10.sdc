@@ -18,8 +18,10 @@ create_clock -name rxe_clk     -period 6400.000 [get_ports rxe_clk]
 create_clock -name tx_clk      -period 6400.000 [get_ports tx_clk]
 create_clock -name cfg_clk     -period 10000.00 [get_ports cfg_clk]
 
-# core_clk leaves the block on core_clk_out for the radio datapath
-create_generated_clock -name core_clk_out -source [get_ports syn_clk_10g] -divide_by 1 [get_ports core_clk_out]
+# core_clk leaves the block on core_clk_out for the radio datapath. Its
+# latency is taken along the clock path alone, since OpenSTA otherwise
+# traces it through the switch's enable register, about 130 ps late.
+create_generated_clock -name core_clk_out -source [get_ports syn_clk_10g] -divide_by 1 -combinational [get_ports core_clk_out]
 
 set_clock_uncertainty -setup 60 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]

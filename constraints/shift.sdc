@@ -23,7 +23,7 @@ create_clock -name tx_clk      -period 2560.000 [get_ports tx_clk]
 create_clock -name cfg_clk     -period 10000.00 [get_ports cfg_clk]
 
 # scan_clk leaves the block on core_clk_out in shift
-create_generated_clock -name core_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports core_clk_out]
+create_generated_clock -name core_clk_out -source [get_ports scan_clk] -divide_by 1 -combinational [get_ports core_clk_out]
 
 set_clock_uncertainty -setup 60 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
