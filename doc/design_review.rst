@@ -118,10 +118,13 @@ C6    Section 3.4 runs shift with scan_en       low       Text states both: sign
       scan_en free because a gate with its                gates, the flow's shift repair leaves
       test enable at 1 passes no edge in                  it free
       OpenSTA.
-C7    core_clk_out leads the port registers by  low       None in the block: the lead and the     integration notes table
-      the whole trunk and tree, about 296 ps              port budgets per corner are in the
-      at SS and 222 ps at FF.                             integration notes (section 3.2), made
-                                                          by make integration-forwarded
+C7    core_clk_out leads the port registers by  high      The port buffer of core_clk_out hangs   sign-off timing of these
+      the whole trunk and tree, about 296 ps              on the H-tree among the leaf drivers,   ports in func25 and func10
+      at SS and 222 ps at FF, so a release                and the ports are timed against         (planned: first routed
+      output leaves the outside logic 261 ps              core_clk_out at its pin with minimum    run); tree stage of trial
+      of its 427 ps, and the add and                      delays of 0                             r23t
+      time-of-day inputs must hold up to
+      146 ps after core_clk_out.
 C8    Section 11.5 says the M6 straps cross     low       Text corrected                          none needed
       the east-west buses, while 10.5 runs
       them east-west.

@@ -176,9 +176,10 @@ preamble and delimiter in the same word. A frame starts once 8 of its
 words, or its last word, are in the 16-word transmit FIFO. After the
 word that holds /T/, the next /S/ may follow in the next word when /T/
 is in lanes 0 to 3, and one idle word is sent first when /T/ is in lanes
-4 to 7. That idle word is left out while the transmit FIFO holds 12
-words or more, which absorbs a transmit clock up to 200 ppm slower than
-the receive clock. Between frames every lane is /I/.
+4 to 7. That idle word is left out while transit words wait in the
+egress hold buffer (section 4.7), which absorbs a transmit clock slower
+than the receive clock and drains the buffer after an add frame. Between
+frames every lane is /I/.
 
 If the FIFO runs empty inside a frame (an underrun), the frame is ended
 with /E/ in the next lane followed by /T/. Underrun cannot occur in
@@ -487,12 +488,15 @@ Reset       Effect
 core_rst_n  Clears the lanes' core side, the hold buffers, the release queues
             (stored frames are lost) and the counters, and clears both
             sequence tables. The register file keeps its values, and the core
-            takes them again after the reset. Frames arriving during the reset
-            are discarded whole, and reception restarts at the next /S/ after
-            it. A frame being transmitted ends with /E/ and /T/. ``adde_ready``,
-            ``addw_ready`` and ``rel_valid`` are 0 from the third core clock edge
-            after ``core_rst_n`` falls until the core has its configuration
-            again, within 100 cycles of cfg_clk after the reset. A sequence
+            takes them again after the reset. ``adde_ready``, ``addw_ready``
+            and ``rel_valid`` are 0 from the third core clock edge after
+            ``core_rst_n`` falls until the core has its configuration again,
+            within 100 cycles of cfg_clk after the reset. Frames whose /S/
+            arrives before then are discarded whole and counted nowhere, as
+            during the reset, and reception restarts at the next /S/ after
+            it. A frame whose /S/ arrives 4 or more receive clock cycles after
+            ``adde_ready`` and ``addw_ready`` rise is received. A frame being
+            transmitted ends with /E/ and /T/. A sequence
             command that the reset meets, or that is written during it, ends
             with DONE. One that had not yet run has no effect, and a READ
             then returns 0.
