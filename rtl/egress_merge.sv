@@ -447,10 +447,18 @@ module egress_merge
   lane_word_t pending_word;
   logic       pending_clk;
 
+  // A word that finds the buffer full is dropped, and the next frame end
+  // stored is marked in error, so a frame that lost words leaves with an
+  // inverted FCS rather than with words of another frame. The admission
+  // rule keeps the buffer from filling up with transit at the rated clock
+  // offsets.
+  logic       full;
+  logic       overrun;
+
   assign buffer_busy = stored | pending | (|op_read);
   assign direct_ok   = ~add_owns & ~buffer_busy & credit;
   assign direct      = transit_valid & direct_ok;
-  assign to_buffer   = pending;
+  assign to_buffer   = pending & ~full;
   assign late_write  = to_buffer & pending_word.eop & hold_valid;
   assign port_busy   = to_buffer & (~pending_word.eop | hold_valid);
 
@@ -515,7 +523,7 @@ module egress_merge
   always_ff @(posedge clk) begin
     if (hold_load) begin
       hold_addr  <= write_ptr[7:0];
-      hold_err   <= pending_word.err;
+      hold_err   <= pending_word.err | overrun;
       hold_bytes <= pending_word.bytes;
       hold_note  <= ~hold_valid;
     end
@@ -533,9 +541,17 @@ module egress_merge
       hold_valid   <= 1'b0;
       op_read      <= '0;
       op_note      <= '0;
+      full         <= 1'b0;
+      overrun      <= 1'b0;
     end else begin
       transit_open <= transit_open_next;
       pending      <= transit_valid & ~direct;
+      full         <= ~read & (stored_words[8] | (stored_words == 9'd255 & to_buffer));
+      if (pending && full) begin
+        overrun <= 1'b1;
+      end else if (hold_load) begin
+        overrun <= 1'b0;
+      end
       if (to_buffer) begin
         write_ptr <= write_ptr + 9'd1;
       end
@@ -677,10 +693,27 @@ module egress_merge
   logic ready_quiet;
   logic ready_busy;
 
-  assign start_quiet   = ~transit_open & ~pending & ~stored & ~op_read[1] & start_room;
+  assign start_quiet   = ~transit_open & ~pending & ~stored & ~op_read[1] & ~add_landing & start_room;
   assign start_ok_next = ~transit_valid & start_quiet;
   assign ready_quiet   = add_open_next ? add_started_next & credit_quiet : ~add_held_next & start_quiet;
   assign ready_busy    = add_open_next & add_started_next & credit_busy;
+
+  // The hold buffer count takes the words ahead of an add frame as being
+  // sent. Behind a transit frame they are, since the merge passes it at the
+  // port rate and the transmitter has started it. An add frame is passed
+  // three times faster, so the transmitter may still wait for its words,
+  // and the next add frame starts only once they are all in the FIFO.
+  logic add_landing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      add_landing <= 1'b0;
+    end else if (add_issue) begin
+      add_landing <= 1'b1;
+    end else if (read || direct || in_flight == 5'd0) begin
+      add_landing <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
