@@ -106,7 +106,14 @@ register ring is specified then. It passes and answers words on
 
 The SoC orders mode changes. The core clock goes to 25G before the port
 clocks do, and the port clocks go to 10G before the core clock does. The
-receive and transmit port clocks may differ by up to 200 ppm.
+receive and transmit port clocks may differ by up to 200 ppm. A transmit
+clock slower than the receive clock is absorbed by leaving out idle
+words (section 3.3), so the received stream must carry idle words that
+the transmitter can leave out. At 200 ppm a stream without them gains
+one word in the hold buffer every 12.8 us at 25G until the buffer is
+full (section 4.7). The relay's own output is such a stream while it
+drains its hold buffer, and while add frames follow each other with /T/
+in lanes 0 to 3.
 
 The modes are listed below.
 
@@ -346,10 +353,13 @@ starts a new frame. A ``sop`` word inside a frame also aborts the open
 frame and starts a new one.
 
 An add frame starts only at a transit frame boundary, only when the
-transit hold buffer is empty, and only when the transmit FIFO and the
-words on their way to it hold 11 words or fewer. Transit words that
-arrive while an add frame is taken are held in the 256-word hold buffer
-and drain ahead of any later add frame. ``ready`` depends on no input of
+transit hold buffer is empty, only when the transmit FIFO and the words
+on their way to it hold 11 words or fewer, and, behind another add
+frame, only once every word of that frame has reached the transmit FIFO.
+Transit words that arrive while an add frame is taken are held in the
+256-word hold buffer and drain ahead of any later add frame. A transit
+word that finds the hold buffer full is discarded, and the frame that
+loses it leaves with an inverted FCS. ``ready`` depends on no input of
 the same cycle.
 
 4.8 Time of day
