@@ -106,6 +106,11 @@ reason = "Gray pointers of the asynchronous FIFOs; a Gray pointer's top bit equa
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_egress_merge_e.holding", "u_egress_merge_w.holding"]
+reason = "the merge's flag for transit words waiting in its hold buffer, a single bit that the transmitter takes through sync_bit to leave out its idle word"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_tx_front_e.u_fifo.g_marks.u_sync_marks.d", "u_tx_front_w.u_fifo.g_marks.u_sync_marks.d"]
 reason = "frame-end count of the transmit FIFO, Gray coded, through sync_bit"
 
