@@ -10,20 +10,40 @@ source /opt/signoff/sdc.tcl
 # since the logic on the other side runs on that forwarded clock. A minimum
 # delay of 0 lets that logic change its outputs on its own clock edge and
 # hold our outputs for no time after it.
+#
+# A session with both corners loaded gives the generated clock the slow
+# corner's latency at the fast corner too. On r23's tree stage the release
+# outputs' fast hold then read -95 ps, against +12 ps with the fast corner
+# alone. The flow's repair
+# sessions therefore count these ports from core_clk at the port
+# buffer's output, which is right at each corner but takes the early
+# arrival for hold and the late one for setup. The outputs then add the
+# spread between the two, measured at 62 ps at SS on r23's tree, and the
+# inputs the 13 ps of common clock path that core_clk_out is not
+# credited with.
+set pin_session_margins {in 15.0 out 62.0}
+
 proc port_budget {clock reference direction percent ports} {
+  global pin_session_margins
   set period [get_property [get_clocks $clock] period]
-  if {$reference eq "pin"} {
-    set outside [list -clock core_clk_out]
-  } else {
-    set outside [at_mean_arrival $clock]
-  }
   set delay [expr {$period * $percent / 100.0}]
-  if {$direction eq "in"} {
-    set_input_delay {*}$outside -max $delay [get_ports $ports]
-    set_input_delay {*}$outside -min 0.0 [get_ports $ports]
+  set margin 0.0
+  if {$reference eq "mean"} {
+    set outside [at_mean_arrival $clock]
+  } elseif {[info exists ::clock_tree_built] && $::clock_tree_built
+            && [info exists ::loaded_corners] && [llength $::loaded_corners] > 1} {
+    set driver [get_pins -of_objects [get_nets core_clk_out] -filter "direction==output"]
+    set outside [list -clock $clock -reference_pin $driver]
+    set margin [dict get $pin_session_margins $direction]
   } else {
-    set_output_delay {*}$outside -max $delay [get_ports $ports]
-    set_output_delay {*}$outside -min 0.0 [get_ports $ports]
+    set outside [list -clock core_clk_out]
+  }
+  if {$direction eq "in"} {
+    set_input_delay {*}$outside -max [expr {$delay + $margin}] [get_ports $ports]
+    set_input_delay {*}$outside -min [expr {-$margin}] [get_ports $ports]
+  } else {
+    set_output_delay {*}$outside -max [expr {$delay + $margin}] [get_ports $ports]
+    set_output_delay {*}$outside -min [expr {-$margin}] [get_ports $ports]
   }
 }
 

@@ -19,6 +19,7 @@ set_thread_count $threads
 proc read_libraries {{corners {SS FF}}} {
   source $::platform_dir/liberty_suppressions.tcl
   global macros
+  set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [corner_libs $corner] {
