@@ -690,6 +690,7 @@ module egress_merge
   // state is taken from this cycle's registers, which that quiet cycle
   // leaves unchanged.
   logic start_quiet;
+  logic add_landing;
   logic ready_quiet;
   logic ready_busy;
 
@@ -703,8 +704,6 @@ module egress_merge
   // port rate and the transmitter has started it. An add frame is passed
   // three times faster, so the transmitter may still wait for its words,
   // and the next add frame starts only once they are all in the FIFO.
-  logic add_landing;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       add_landing <= 1'b0;
