@@ -481,6 +481,18 @@ module calendula_rly_tb;
     core_rst_n = reset_level[K_CORE];
   end
 
+  // Merge tests under saturated transit. The offset test sends 260 frames,
+  // which take 172 us. At 200 ppm its hold buffer gains a word every 12.8 us,
+  // so a buffer that starts within 13 words of full overflows in that time.
+  localparam int  SWEEP_CYCLES      = 24;
+  localparam int  SWEEP_FRAMES      = 3;
+  localparam int  SWEEP_LEAD        = 4;
+  localparam int  RANDOM_ROUNDS     = 6;
+  localparam int  RANDOM_FRAMES     = 30;
+  localparam int  DRAIN_FRAMES      = 300;
+  localparam real DRAIN_SLACK_WORDS = 10.0;
+  localparam int  OFFSET_FRAMES     = 260;
+
   tb_frame first_add[2];
   bit      reset_light = 1'b0;
   int      split_trials = 0;
@@ -3061,6 +3073,263 @@ module calendula_rly_tb;
       check_counters("sequence READ against a core reset");
     endtask
 
+    // ========================================================================
+    // Merge under saturated transit
+    // ========================================================================
+
+    // port words from a transit frame's /S/ on the receive port to its /S/
+    // on the transmit port
+    function automatic real delay_words(tb_frame f);
+      if (f.wire_ns < 0.0 || f.start_ns < 0.0) return -1.0;
+      return (f.wire_ns - f.start_ns) / port_period_ns;
+    endfunction
+
+    function automatic real delay_peak(tb_frame frames[$]);
+      real peak;
+      peak = 0.0;
+      foreach (frames[i]) if (delay_words(frames[i]) > peak) peak = delay_words(frames[i]);
+      return peak;
+    endfunction
+
+    // waits for a frame to start at its source, checked every core cycle
+    task automatic wait_start(tb_frame f, int limit_cycles);
+      int cycles;
+      cycles = 0;
+      while (!f.started && cycles < limit_cycles) begin
+        @(posedge core_clk_out);
+        cycles++;
+      end
+      if (!f.started) fail($sformatf("frame %0d (lane %0d) did not start within %0d core cycles", f.id, f.lane,
+                                     limit_cycles));
+    endtask
+
+    // Back-to-back 2048-byte frames whose first /S/ is driven SWEEP_LEAD
+    // and a half port cycles after the call, and a short add frame with a
+    // 2048-byte one behind it offered with valid held high from the given
+    // core cycle on.
+    task automatic offer_at_start(int lane, int delay_cycles, ref tb_frame transit[$], output tb_frame first,
+                                  output tb_frame short_add);
+      tb_frame f;
+      rx_tick(lane);
+      #(port_period_ns / 2.0);
+      rx_idle(lane, SWEEP_LEAD);
+      for (int i = 0; i < SWEEP_FRAMES; i++) begin
+        f = send_rx_gap(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
+        transit.push_back(f);
+        if (i == 0) first = f;
+      end
+      repeat (delay_cycles) @(posedge core_clk_out);
+      short_add = send_add(lane, iq(nocopy_id(), $urandom_range(80, 64), 0, 0, MAC_OTHER, 8'd1, 1'b0));
+      f = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd2, 1'b0));
+    endtask
+
+    // a 2048-byte add frame offered a given number of core cycles after a
+    // transit frame's /S/ was driven
+    task automatic offer_late(int lane, tb_frame first, int delay_cycles, output tb_frame f);
+      wait_start(first, 2000);
+      repeat (delay_cycles) @(posedge core_clk_out);
+      f = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd3, 1'b0));
+    endtask
+
+    // ========================================================================
+    // Test: add frames placed against a transit start, swept
+    // ========================================================================
+
+    task automatic test_hold_sweep();
+      tb_frame transit[2][$];
+      tb_frame first[2];
+      tb_frame short_add[2];
+      int errors_before;
+      int ahead;
+      watchdog_ns = 150000.0;
+      bring_up(1'b0);
+      std_config();
+
+      // The add frames are offered from about 12 core cycles before the
+      // first /S/ is driven to about 10 after it, so that in some step the
+      // small frame passes the merge just ahead of the transit frame.
+      ahead = 0;
+      for (int delay_cycles = 0; delay_cycles < SWEEP_CYCLES; delay_cycles++) begin
+        errors_before = errors;
+        fork
+          offer_at_start(0, delay_cycles, transit[0], first[0], short_add[0]);
+          offer_at_start(1, delay_cycles, transit[1], first[1], short_add[1]);
+        join
+        drain(8000.0, 1'b0, $sformatf("hold sweep, step %0d", delay_cycles));
+        for (int lane = 0; lane < 2; lane++) begin
+          if (short_add[lane].wire_ns > 0.0 && first[lane].wire_ns > short_add[lane].wire_ns) ahead++;
+        end
+        if (errors > errors_before) begin
+          $display("hold sweep: failed in step %0d of %0d", delay_cycles, SWEEP_CYCLES);
+          break;
+        end
+      end
+      if (ahead == 0) fail("hold sweep: no add frame left ahead of a transit frame that had already started to arrive");
+      check_counters("hold sweep", 1'b1);
+      $display("FIGURE add_frames_ahead_of_transit %0d", ahead);
+      $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit[0]) > delay_peak(transit[1])
+                                                         ? delay_peak(transit[0]) : delay_peak(transit[1])));
+    endtask
+
+    // ========================================================================
+    // Test: add frame at a random moment into relayed traffic
+    // ========================================================================
+
+    task automatic test_hold_random();
+      tb_frame f;
+      tb_frame first[2];
+      tb_frame added[2];
+      tb_frame last[2];
+      tb_frame transit[$];
+      int short_at[2];
+      int delays[2];
+      int errors_before;
+      int taken;
+      watchdog_ns = 200000.0;
+      bring_up(1'b0);
+      std_config();
+
+      // 1800- to 2048-byte frames and one of 64 to 200 bytes, spaced as the
+      // relay sends them, and an add frame offered before the short one
+      taken = 0;
+      for (int round = 0; round < RANDOM_ROUNDS; round++) begin
+        errors_before = errors;
+        for (int port = 0; port < 2; port++) begin
+          short_at[port] = $urandom_range(5, 2);
+          for (int i = 0; i < RANDOM_FRAMES; i++) begin
+            f = send_rx_gap(port, iq(nocopy_id(), i == short_at[port] ? $urandom_range(200, 64) : $urandom_range(2048, 1800),
+                                     0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_RELAY);
+            transit.push_back(f);
+            if (i == 0) first[port] = f;
+            last[port] = f;
+          end
+          delays[port] = $urandom_range(short_at[port] * 258 * 3, 0);
+        end
+        fork
+          offer_late(0, first[0], delays[0], added[0]);
+          offer_late(1, first[1], delays[1], added[1]);
+        join
+        drain(RANDOM_FRAMES * 700.0 + 8000.0, 1'b0,
+              $sformatf("hold random, add offered %0d and %0d core cycles into the streams", delays[0], delays[1]));
+        for (int lane = 0; lane < 2; lane++) begin
+          if (added[lane].wire_ns > 0.0 && last[lane].wire_ns > added[lane].wire_ns) taken++;
+        end
+        if (errors > errors_before) begin
+          $display("hold random: failed in round %0d", round);
+          break;
+        end
+
+        // The receive clocks slide a sixth of a period against tx_clk while
+        // the ports are idle, so that each round meets another phase.
+        rx_ppm[0] = 200.0;
+        rx_ppm[1] = -200.0;
+        #(port_period_ns / real'(RANDOM_ROUNDS) / 200.0e-6);
+        rx_ppm[0] = 0.0;
+        rx_ppm[1] = 0.0;
+      end
+      if (taken == 0) fail("hold random: no add frame left between the transit frames of a stream, so the hold buffer was not used");
+      check_counters("hold random", 1'b1);
+      $display("FIGURE add_frames_taken_into_transit %0d", taken);
+      $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit)));
+    endtask
+
+    // ========================================================================
+    // Test: backlog drained by the idle words left out
+    // ========================================================================
+
+    task automatic test_hold_drain();
+      tb_frame f;
+      tb_frame first[2];
+      tb_frame added[2];
+      tb_frame transit[2][$];
+      real base_words;
+      real last_words;
+      real peak_words;
+      watchdog_ns = DRAIN_FRAMES * 258.0 * 2.56 + 30000.0;
+      bring_up(1'b0);
+      std_config();
+
+      // back-to-back 2048-byte frames at 0 ppm, then 2044-byte frames with
+      // a 12-byte gap (/T/ in lane 4, then one idle word)
+      for (int port = 0; port < 2; port++) begin
+        for (int i = 0; i < 4; i++) begin
+          f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
+          transit[port].push_back(f);
+          if (i == 0) first[port] = f;
+        end
+        for (int i = 0; i < DRAIN_FRAMES; i++) begin
+          f = send_rx_gap(port, iq(nocopy_id(), 2044, 0, 0, MAC_OTHER, 8'(i), 1'b0), 0);
+          transit[port].push_back(f);
+        end
+      end
+
+      // one add frame fills the hold buffer
+      fork
+        offer_late(0, first[0], 40, added[0]);
+        offer_late(1, first[1], 40, added[1]);
+      join
+      for (int lane = 0; lane < 2; lane++) begin
+        wait_frame(added[lane], 1'b1, 4000.0);
+        if (!added[lane].ended) fail($sformatf("hold drain: the add frame of lane %0d was not taken while transit arrived", lane));
+      end
+
+      // receive clocks 200 ppm fast from here on
+      rx_ppm[0] = -199.96;
+      rx_ppm[1] = -199.96;
+      drain(DRAIN_FRAMES * 258.0 * port_period_ns + 20000.0, 1'b0, "hold drain");
+
+      // The transmit FIFO holds 16 words, so once the hold buffer is empty a
+      // frame waits at most 8 port words longer than one that starts on the
+      // start rule, plus words on their way to the FIFO.
+      for (int port = 0; port < 2; port++) begin
+        base_words = delay_words(first[port]);
+        last_words = 0.0;
+        for (int i = transit[port].size() - 10; i < transit[port].size(); i++) begin
+          if (delay_words(transit[port][i]) > last_words) last_words = delay_words(transit[port][i]);
+        end
+        peak_words = delay_peak(transit[port]);
+        $display("hold drain: lane %0d, %0.1f port words from /S/ to /S/ without contention, %0.1f at the peak, %0.1f at most in the last 10 frames, %0d idle words left out",
+                 port, base_words, peak_words, last_words, idle_left_out[port]);
+        if (base_words < 0.0 || last_words < 0.0 || last_words > base_words + DRAIN_SLACK_WORDS) begin
+          fail($sformatf("hold drain: the last frames of lane %0d took %0.1f port words from /S/ to /S/ against %0.1f without contention, so the hold buffer did not drain",
+                         port, last_words, base_words));
+        end
+      end
+      check_counters("hold drain", 1'b1);
+      $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit[0]) > delay_peak(transit[1])
+                                                         ? delay_peak(transit[0]) : delay_peak(transit[1])));
+      $display("FIGURE tx_idle_words_left_out %0d", idle_left_out[0] + idle_left_out[1]);
+    endtask
+
+    // ========================================================================
+    // Test: receive clocks 200 ppm fast on a stream without idle words
+    // ========================================================================
+
+    task automatic test_hold_offset();
+      tb_frame f;
+      tb_frame added[2];
+      tb_frame transit[$];
+      watchdog_ns = OFFSET_FRAMES * 258.0 * 2.56 + 30000.0;
+      bring_up(1'b0);
+      std_config();
+      rx_ppm[0] = -199.96;
+      rx_ppm[1] = -199.96;
+
+      // a 2048-byte add frame on an idle lane, then back-to-back transit
+      for (int lane = 0; lane < 2; lane++) added[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
+      wait_start(added[0], 200);
+      wait_start(added[1], 200);
+      for (int port = 0; port < 2; port++) begin
+        for (int i = 0; i < OFFSET_FRAMES; i++) begin
+          f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
+          transit.push_back(f);
+        end
+      end
+      drain(OFFSET_FRAMES * 258.0 * port_period_ns + 20000.0, 1'b0, "hold offset");
+      check_counters("hold offset", 1'b1);
+      $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit)));
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3105,6 +3374,10 @@ module calendula_rly_tb;
       "register_pair":      runner.test_register_pair();
       "reset_first_frames": runner.test_reset_first_frames();
       "reset_seq_read":     runner.test_reset_seq_read();
+      "hold_sweep":   runner.test_hold_sweep();
+      "hold_random":  runner.test_hold_random();
+      "hold_drain":   runner.test_hold_drain();
+      "hold_offset":  runner.test_hold_offset();
       default: begin
         fail($sformatf("unknown test %s", name));
         clocks_run = 1'b1;

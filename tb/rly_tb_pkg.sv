@@ -92,6 +92,7 @@ package rly_tb_pkg;
     bit     aborted;
     real    start_ns;
     real    end_ns;
+    real    wire_ns;
     bit     started;
     bit     ended;
     bit     done;
@@ -130,6 +131,7 @@ package rly_tb_pkg;
       aborted = 1'b0;
       start_ns = -1.0;
       end_ns = -1.0;
+      wire_ns = -1.0;
       started = 1'b0;
       ended = 1'b0;
       done = 1'b0;
@@ -193,15 +195,23 @@ package rly_tb_pkg;
   localparam bit [7:0] CH_TERM  = 8'hFD;
   localparam bit [7:0] CH_ERROR = 8'hFE;
 
+  // Gap modes of rx_encode. GAP_RELAY ends the word of /T/ and adds one
+  // idle word when /T/ is in lanes 4 to 7, as the relay transmits.
+  // GAP_NONE ends the word of /T/ only, as the relay transmits when it
+  // leaves that idle word out.
+  localparam int GAP_RELAY = -1;
+  localparam int GAP_NONE  = -2;
+
   typedef struct packed {
     int position;
     bit [7:0] value;
   } ctrl_inject_t;
 
   // Appends one frame to the receive stream of a port. extra_gap adds idle
-  // bytes after the 12-byte minimum gap. cut_by_start leaves /T/ out so
-  // that the next frame's /S/ closes this one (the frame's byte count must
-  // then bring the next start to lane 0 or 4).
+  // bytes after the 12-byte minimum gap, or selects GAP_RELAY or GAP_NONE.
+  // cut_by_start leaves /T/ out so that the next frame's /S/ closes this
+  // one (the frame's byte count must then bring the next start to lane 0
+  // or 4).
   function automatic void rx_encode(int port, int id, bytes_t frame, ctrl_inject_t inject[$],
                                     bit cut_by_start, int extra_gap, int force_lane);
     bit [7:0] lane_data[$];
@@ -261,6 +271,8 @@ package rly_tb_pkg;
       lane_data.push_back(CH_TERM);
       lane_ctrl.push_back(1'b1);
       gap = 11 + extra_gap;
+      if (extra_gap < 0) gap = 7 - term_at % 8;
+      if (extra_gap == GAP_RELAY && term_at % 8 >= 4) gap += 8;
       while (gap > 0 || lane_data.size() % 4 != 0) begin
         lane_data.push_back(CH_IDLE);
         lane_ctrl.push_back(1'b1);
@@ -297,6 +309,17 @@ package rly_tb_pkg;
       rx_half_end[port] = (term_at >= 8*word_count) ? id : 0;
       rx_half_mark[port] = (mark_at >= 8*word_count) ? id : 0;
     end
+  endfunction
+
+  // idle words ahead of the next frame on a receive port
+  function automatic void rx_idle(int port, int words);
+    pcs_word_t w;
+    w.data = {8{CH_IDLE}};
+    w.ctrl = 8'hFF;
+    w.start_id = 0;
+    w.end_id = 0;
+    w.mark_id = 0;
+    for (int k = 0; k < words; k++) rx_words[port].push_back(w);
   endfunction
 
   // receive stream depth in words, for pacing
@@ -723,6 +746,7 @@ package rly_tb_pkg;
       return;
     end
     f.done = 1'b1;
+    f.wire_ns = wire_ns;
     check_start(f, wire_ns, port);
     if (!f.from_add && ecpri_type(f.body) == 5) owd_out++;
     frames_out[lane]++;
