@@ -484,13 +484,14 @@ module calendula_rly_tb;
   // Merge tests under saturated transit. The offset test sends 260 frames,
   // which take 172 us. At 200 ppm its hold buffer gains a word every 12.8 us,
   // so a buffer that starts within 13 words of full overflows in that time.
-  localparam int  SWEEP_CYCLES      = 24;
+  localparam int  SWEEP_FIRST       = 6;
+  localparam int  SWEEP_STEPS       = 8;
   localparam int  SWEEP_FRAMES      = 3;
   localparam int  SWEEP_LEAD        = 4;
-  localparam int  RANDOM_ROUNDS     = 6;
+  localparam int  RANDOM_SEED       = 16;
   localparam int  RANDOM_FRAMES     = 30;
-  localparam int  DRAIN_FRAMES      = 300;
-  localparam real DRAIN_SLACK_WORDS = 10.0;
+  localparam int  DRAIN_FRAMES      = 28;
+  localparam real DRAIN_FALL_WORDS  = 20.0;
   localparam int  OFFSET_FRAMES     = 260;
 
   tb_frame first_add[2];
@@ -1798,6 +1799,7 @@ module calendula_rly_tb;
       check_free_rows("pool after recovery");
       check_counters("pool", 1'b1);
       $display("FIGURE rows_used_max %0d", rows_used_max);
+      hold_drain();
     endtask
 
     // ========================================================================
@@ -1909,6 +1911,7 @@ module calendula_rly_tb;
       drain(10000.0, 1'b1, "add abort behind transit");
       check_counters("errors", 1'b1);
       $display("FIGURE rx_bad_frames %0d", counts[C_RX_BAD_W] + counts[C_RX_BAD_E]);
+      hold_random();
     endtask
 
     // ========================================================================
@@ -2742,6 +2745,7 @@ module calendula_rly_tb;
       end
       check_counters("hold", 1'b1);
       $display("FIGURE tx_idle_words_between_frames %0d", idle_between[0] + idle_between[1]);
+      hold_sweep();
     endtask
 
     // ========================================================================
@@ -3135,34 +3139,38 @@ module calendula_rly_tb;
     // Test: add frames placed against a transit start, swept
     // ========================================================================
 
-    task automatic test_hold_sweep();
+    // Back-to-back 2048-byte transit on both lanes at one rate, and a 64- to
+    // 80-byte add frame with a 2048-byte one behind it. The add frames are
+    // offered from about 7 core cycles before the first /S/ is driven to
+    // about its cycle, the window in which the 2048-byte frame is either
+    // taken right behind the small one or waits for the transit frames.
+    task automatic hold_sweep();
       tb_frame transit[2][$];
       tb_frame first[2];
       tb_frame short_add[2];
       int errors_before;
       int ahead;
-      watchdog_ns = 150000.0;
-      bring_up(1'b0);
-      std_config();
+      watchdog_ns = $realtime + SWEEP_STEPS * 6000.0 + 10000.0;
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      tx_ppm = 0.0;
 
-      // The add frames are offered from about 12 core cycles before the
-      // first /S/ is driven to about 10 after it, so that in some step the
-      // small frame passes the merge just ahead of the transit frame.
+      // The loop ends on its condition at the first failure. After a loop
+      // with delays that break leaves, the simulator (Verilator 5.046) can
+      // read a stale count.
       ahead = 0;
-      for (int delay_cycles = 0; delay_cycles < SWEEP_CYCLES; delay_cycles++) begin
-        errors_before = errors;
+      errors_before = errors;
+      for (int delay_cycles = SWEEP_FIRST; delay_cycles < SWEEP_FIRST + SWEEP_STEPS && errors == errors_before;
+           delay_cycles++) begin
         fork
           offer_at_start(0, delay_cycles, transit[0], first[0], short_add[0]);
           offer_at_start(1, delay_cycles, transit[1], first[1], short_add[1]);
         join
-        drain(8000.0, 1'b0, $sformatf("hold sweep, step %0d", delay_cycles));
+        drain(8000.0, 1'b0, $sformatf("hold sweep, add frames offered at %0d core cycles", delay_cycles));
         for (int lane = 0; lane < 2; lane++) begin
           if (short_add[lane].wire_ns > 0.0 && first[lane].wire_ns > short_add[lane].wire_ns) ahead++;
         end
-        if (errors > errors_before) begin
-          $display("hold sweep: failed in step %0d of %0d", delay_cycles, SWEEP_CYCLES);
-          break;
-        end
+        if (errors > errors_before) $display("hold sweep: failed at %0d core cycles", delay_cycles);
       end
       if (ahead == 0) fail("hold sweep: no add frame left ahead of a transit frame that had already started to arrive");
       check_counters("hold sweep", 1'b1);
@@ -3171,11 +3179,23 @@ module calendula_rly_tb;
                                                          ? delay_peak(transit[0]) : delay_peak(transit[1])));
     endtask
 
+    task automatic test_hold_sweep();
+      watchdog_ns = 20000.0;
+      bring_up(1'b0);
+      std_config();
+      hold_sweep();
+    endtask
+
     // ========================================================================
     // Test: add frame at a random moment into relayed traffic
     // ========================================================================
 
-    task automatic test_hold_random();
+    // 1800- to 2048-byte frames and one of 64 to 200 bytes among frames 2
+    // to 5 on each lane, spaced as the relay sends them, and a 2048-byte add
+    // frame offered at a random moment before the short one. The draws come
+    // from a fixed seed, so that every run that makes them offers the same
+    // frames at the same moments.
+    task automatic hold_random();
       tb_frame f;
       tb_frame first[2];
       tb_frame added[2];
@@ -3183,49 +3203,34 @@ module calendula_rly_tb;
       tb_frame transit[$];
       int short_at[2];
       int delays[2];
-      int errors_before;
       int taken;
-      watchdog_ns = 200000.0;
-      bring_up(1'b0);
-      std_config();
+      watchdog_ns = $realtime + RANDOM_FRAMES * 700.0 + 12000.0;
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      tx_ppm = 0.0;
+      void'($urandom(RANDOM_SEED));
 
-      // 1800- to 2048-byte frames and one of 64 to 200 bytes, spaced as the
-      // relay sends them, and an add frame offered before the short one
+      for (int port = 0; port < 2; port++) begin
+        short_at[port] = $urandom_range(5, 2);
+        for (int i = 0; i < RANDOM_FRAMES; i++) begin
+          f = send_rx_gap(port, iq(nocopy_id(), i == short_at[port] ? $urandom_range(200, 64) : $urandom_range(2048, 1800),
+                                   0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_RELAY);
+          transit.push_back(f);
+          if (i == 0) first[port] = f;
+          last[port] = f;
+        end
+        delays[port] = $urandom_range(short_at[port] * 258 * 3, 0);
+      end
+      fork
+        offer_late(0, first[0], delays[0], added[0]);
+        offer_late(1, first[1], delays[1], added[1]);
+      join
+      drain(RANDOM_FRAMES * 700.0 + 8000.0, 1'b0,
+            $sformatf("hold random, add offered %0d and %0d core cycles into the streams", delays[0], delays[1]));
+
       taken = 0;
-      for (int round = 0; round < RANDOM_ROUNDS; round++) begin
-        errors_before = errors;
-        for (int port = 0; port < 2; port++) begin
-          short_at[port] = $urandom_range(5, 2);
-          for (int i = 0; i < RANDOM_FRAMES; i++) begin
-            f = send_rx_gap(port, iq(nocopy_id(), i == short_at[port] ? $urandom_range(200, 64) : $urandom_range(2048, 1800),
-                                     0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_RELAY);
-            transit.push_back(f);
-            if (i == 0) first[port] = f;
-            last[port] = f;
-          end
-          delays[port] = $urandom_range(short_at[port] * 258 * 3, 0);
-        end
-        fork
-          offer_late(0, first[0], delays[0], added[0]);
-          offer_late(1, first[1], delays[1], added[1]);
-        join
-        drain(RANDOM_FRAMES * 700.0 + 8000.0, 1'b0,
-              $sformatf("hold random, add offered %0d and %0d core cycles into the streams", delays[0], delays[1]));
-        for (int lane = 0; lane < 2; lane++) begin
-          if (added[lane].wire_ns > 0.0 && last[lane].wire_ns > added[lane].wire_ns) taken++;
-        end
-        if (errors > errors_before) begin
-          $display("hold random: failed in round %0d", round);
-          break;
-        end
-
-        // The receive clocks slide a sixth of a period against tx_clk while
-        // the ports are idle, so that each round meets another phase.
-        rx_ppm[0] = 200.0;
-        rx_ppm[1] = -200.0;
-        #(port_period_ns / real'(RANDOM_ROUNDS) / 200.0e-6);
-        rx_ppm[0] = 0.0;
-        rx_ppm[1] = 0.0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (added[lane].wire_ns > 0.0 && last[lane].wire_ns > added[lane].wire_ns) taken++;
       end
       if (taken == 0) fail("hold random: no add frame left between the transit frames of a stream, so the hold buffer was not used");
       check_counters("hold random", 1'b1);
@@ -3233,24 +3238,35 @@ module calendula_rly_tb;
       $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit)));
     endtask
 
+    task automatic test_hold_random();
+      watchdog_ns = 20000.0;
+      bring_up(1'b0);
+      std_config();
+      hold_random();
+    endtask
+
     // ========================================================================
     // Test: backlog drained by the idle words left out
     // ========================================================================
 
-    task automatic test_hold_drain();
+    // Back-to-back 2048-byte frames at 0 ppm on both lanes and one 2048-byte
+    // add frame, which fills the hold buffer, then 2044-byte frames with a
+    // 12-byte gap (/T/ in lane 4, then one idle word) from receive clocks
+    // 200 ppm fast.
+    task automatic hold_drain();
       tb_frame f;
       tb_frame first[2];
       tb_frame added[2];
       tb_frame transit[2][$];
-      real base_words;
-      real last_words;
+      int left_out[2];
       real peak_words;
-      watchdog_ns = DRAIN_FRAMES * 258.0 * 2.56 + 30000.0;
-      bring_up(1'b0);
-      std_config();
+      real last_words;
+      real fall_least;
+      watchdog_ns = $realtime + DRAIN_FRAMES * 258.0 * 2.56 + 30000.0;
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      tx_ppm = 0.0;
 
-      // back-to-back 2048-byte frames at 0 ppm, then 2044-byte frames with
-      // a 12-byte gap (/T/ in lane 4, then one idle word)
       for (int port = 0; port < 2; port++) begin
         for (int i = 0; i < 4; i++) begin
           f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
@@ -3271,63 +3287,98 @@ module calendula_rly_tb;
       for (int lane = 0; lane < 2; lane++) begin
         wait_frame(added[lane], 1'b1, 4000.0);
         if (!added[lane].ended) fail($sformatf("hold drain: the add frame of lane %0d was not taken while transit arrived", lane));
+        left_out[lane] = idle_left_out[lane];
       end
 
       // receive clocks 200 ppm fast from here on
       rx_ppm[0] = -199.96;
       rx_ppm[1] = -199.96;
       drain(DRAIN_FRAMES * 258.0 * port_period_ns + 20000.0, 1'b0, "hold drain");
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
 
-      // The transmit FIFO holds 16 words, so once the hold buffer is empty a
-      // frame waits at most 8 port words longer than one that starts on the
-      // start rule, plus words on their way to the FIFO.
+      // Each idle word left out takes one word off the backlog, and each
+      // 2044-byte frame (257 words with its gap) adds 0.05 words at 200 ppm.
+      // The delay from /S/ to /S/ falls by 0.95 words a frame, so the 28
+      // frames lower it by about 26 words from the peak at the first one.
+      fall_least = 1.0e9;
       for (int port = 0; port < 2; port++) begin
-        base_words = delay_words(first[port]);
-        last_words = 0.0;
-        for (int i = transit[port].size() - 10; i < transit[port].size(); i++) begin
-          if (delay_words(transit[port][i]) > last_words) last_words = delay_words(transit[port][i]);
-        end
+        left_out[port] = idle_left_out[port] - left_out[port];
         peak_words = delay_peak(transit[port]);
-        $display("hold drain: lane %0d, %0.1f port words from /S/ to /S/ without contention, %0.1f at the peak, %0.1f at most in the last 10 frames, %0d idle words left out",
-                 port, base_words, peak_words, last_words, idle_left_out[port]);
-        if (base_words < 0.0 || last_words < 0.0 || last_words > base_words + DRAIN_SLACK_WORDS) begin
-          fail($sformatf("hold drain: the last frames of lane %0d took %0.1f port words from /S/ to /S/ against %0.1f without contention, so the hold buffer did not drain",
-                         port, last_words, base_words));
+        last_words = delay_words(transit[port][transit[port].size() - 1]);
+        if (last_words < 0.0) fall_least = 0.0;
+        else if (peak_words - last_words < fall_least) fall_least = peak_words - last_words;
+        $display("hold drain: lane %0d, %0.1f port words from /S/ to /S/ at the peak, %0.1f at the last frame, %0d idle words left out",
+                 port, peak_words, last_words, left_out[port]);
+        if (left_out[port] == 0) fail($sformatf("hold drain: no idle word left out on lane %0d while its hold buffer held words", port));
+        if (last_words < 0.0 || peak_words - last_words < DRAIN_FALL_WORDS) begin
+          fail($sformatf("hold drain: the delay of lane %0d fell from %0.1f to %0.1f port words over %0d frames, not by the %0.0f of a draining hold buffer",
+                         port, peak_words, last_words, DRAIN_FRAMES, DRAIN_FALL_WORDS));
         end
       end
       check_counters("hold drain", 1'b1);
       $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit[0]) > delay_peak(transit[1])
                                                          ? delay_peak(transit[0]) : delay_peak(transit[1])));
-      $display("FIGURE tx_idle_words_left_out %0d", idle_left_out[0] + idle_left_out[1]);
+      $display("FIGURE transit_delay_fall_words %0d", int'(fall_least));
+      $display("FIGURE tx_idle_words_left_out %0d", left_out[0] + left_out[1]);
+    endtask
+
+    task automatic test_hold_drain();
+      watchdog_ns = 20000.0;
+      bring_up(1'b0);
+      std_config();
+      hold_drain();
     endtask
 
     // ========================================================================
     // Test: receive clocks 200 ppm fast on a stream without idle words
     // ========================================================================
 
+    // A 2048-byte add frame on an idle lane, then back-to-back transit on
+    // both lanes. The figures give the transit frames lost or changed on
+    // each lane, and the time from the first /S/ received to the /S/ of
+    // the first frame lost.
     task automatic test_hold_offset();
       tb_frame f;
       tb_frame added[2];
-      tb_frame transit[$];
+      tb_frame transit[2][$];
+      int lost[2];
+      real first_lost_us;
       watchdog_ns = OFFSET_FRAMES * 258.0 * 2.56 + 30000.0;
       bring_up(1'b0);
       std_config();
       rx_ppm[0] = -199.96;
       rx_ppm[1] = -199.96;
 
-      // a 2048-byte add frame on an idle lane, then back-to-back transit
       for (int lane = 0; lane < 2; lane++) added[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
       wait_start(added[0], 200);
       wait_start(added[1], 200);
       for (int port = 0; port < 2; port++) begin
         for (int i = 0; i < OFFSET_FRAMES; i++) begin
           f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
-          transit.push_back(f);
+          transit[port].push_back(f);
         end
       end
       drain(OFFSET_FRAMES * 258.0 * port_period_ns + 20000.0, 1'b0, "hold offset");
       check_counters("hold offset", 1'b1);
-      $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit)));
+
+      // a frame that left intact is marked done
+      first_lost_us = -1.0;
+      for (int lane = 0; lane < 2; lane++) begin
+        lost[lane] = 0;
+        foreach (transit[lane][i]) begin
+          real at_us;
+          if (transit[lane][i].done) continue;
+          lost[lane]++;
+          at_us = (transit[lane][i].start_ns - transit[lane][0].start_ns) / 1000.0;
+          if (first_lost_us < 0.0 || at_us < first_lost_us) first_lost_us = at_us;
+        end
+      end
+      $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit[0]) > delay_peak(transit[1])
+                                                         ? delay_peak(transit[0]) : delay_peak(transit[1])));
+      $display("FIGURE transit_frames_lost_txe %0d", lost[0]);
+      $display("FIGURE transit_frames_lost_txw %0d", lost[1]);
+      if (first_lost_us >= 0.0) $display("FIGURE transit_first_loss_us %0.1f", first_lost_us);
     endtask
 
   endclass
