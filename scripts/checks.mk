@@ -8,7 +8,7 @@ OPENROAD      ?= openroad -no_init -exit
 RESET_NETLIST ?= $(BUILD)/final.v
 
 PROJECT_CHECKS := utilization-floorplan utilization-final slvt-share clock-tree \
-                  latency switch switch-netlist reset-x scan
+                  latency switch hold-offset switch-netlist reset-x scan
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 
@@ -79,6 +79,11 @@ check-latency:
 # mode switching run of the testbench, figures kept in switch/figures.txt
 check-switch:
 	$(call run_check,switch,$(PYTHON) scripts/switch_sim.py --out $(CHECKS_BUILD)/switch)
+
+# testbench run with the receive clocks 200 ppm fast on transit that
+# carries no idle word, log kept in hold_offset/hold_offset.log
+check-hold-offset:
+	$(call run_check,hold-offset,$(PYTHON) scripts/hold_offset.py --out $(CHECKS_BUILD)/hold_offset)
 
 # routed switch, test mux and core clock tree at SS and FF, with delays
 # written from final.odb and its SPEFs

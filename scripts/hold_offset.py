@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ============================================================================
+# hold_offset.py : transit at a 200 ppm offset without idle words
+# ============================================================================
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import sim_models  # noqa: E402
+from sim_models import ROOT, fail  # noqa: E402
+
+BUILD_SECONDS = 900
+RUN_SECONDS = 300
+PERIOD_NS = 0.85334
+LANES = ("txe", "txw")
+
+
+def build(out):
+    rtl, bench, top, include = sim_models.design_files()
+    for path in rtl + bench:
+        if not Path(path).is_file():
+            fail(f"missing source {path}")
+    macros = sim_models.macro_models(out / "models")
+    cells = sim_models.kit_cell_files()
+    wrappers = sim_models.cell_wrappers(rtl, out / "models/cell_variants.v")
+
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
+               "-j", "3", "--top-module", top, "-Mdir", str(out / "obj"), "-o", "bench_sim",
+               *[f"-I{path}" for path in include],
+               *bench, *rtl, *macros, *cells, wrappers]
+    log = out / "build.log"
+    status, _ = sim_models.run_tool(command, log, timeout=BUILD_SECONDS)
+    binary = out / "obj/bench_sim"
+    if status != 0 or not binary.is_file():
+        print("".join(log.read_text().splitlines(True)[-20:]))
+        fail(f"Verilator build of the testbench failed (log {log})")
+    return binary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "build/scripts/hold_offset"))
+    parser.add_argument("--bench", help="a testbench binary already built from this checkout")
+    args = parser.parse_args()
+
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    binary = Path(args.bench).resolve() if args.bench else build(out)
+    if not binary.is_file():
+        fail(f"no testbench binary at {binary}")
+
+    # ---------------------------------------------------------------- run
+    plusargs = ["+test=hold_offset", f"+period_ns={PERIOD_NS}"]
+    log = out / "hold_offset.log"
+    try:
+        status = subprocess.run([str(binary), *plusargs], cwd=ROOT, capture_output=True, text=True,
+                                timeout=RUN_SECONDS)
+    except subprocess.TimeoutExpired:
+        fail(f"hold_offset run timed out after {RUN_SECONDS} s")
+    text = status.stdout + status.stderr
+    log.write_text(text)
+
+    # Verilator's closing report follows $finish; the bench's last line is
+    # the one before it.
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    last = lines[-1].strip() if lines else ""
+    lost = {lane: re.findall(rf"^FIGURE transit_frames_lost_{lane} (\d+)$", text, re.M) for lane in LANES}
+    first_loss = re.findall(r"^FIGURE transit_first_loss_us (\S+)$", text, re.M)
+    errors = re.findall(r"^ERROR .*$", text, re.M)
+    for line in errors[:10]:
+        print(line)
+
+    # ---------------------------------------------------------------- verdict
+    problems = []
+    if any(len(found) != 1 for found in lost.values()):
+        problems.append("lost-frame figures missing or repeated")
+        figures = "no figures"
+    else:
+        counts = {lane: int(found[0]) for lane, found in lost.items()}
+        figures = ", ".join(f"{counts[lane]} transit frames lost or changed on {lane}" for lane in LANES)
+        if first_loss:
+            figures += f", first at {first_loss[0]} us into the stream"
+        if any(counts.values()):
+            problems.append(figures)
+    if status.returncode != 0:
+        problems.append(f"simulator exit code {status.returncode}")
+    if last not in ("BENCH PASS", "BENCH FAIL"):
+        problems.append(f"no verdict, last line '{last}'")
+    elif last != "BENCH PASS" or errors:
+        problems.append(f"{last} with {len(errors)} errors (log {log})")
+    for lane in LANES:
+        print(f"FIGURE transit_frames_lost_{lane} {lost[lane][0] if len(lost[lane]) == 1 else None}")
+    print(f"FIGURE transit_first_loss_us {first_loss[0] if first_loss else None}")
+    if problems:
+        fail("receive clocks 200 ppm fast on a stream without idle words: " + "; ".join(problems))
+    print(f"PASS receive clocks 200 ppm fast on a stream without idle words: {figures}")
+    return 0
+
+
+if __name__ == "__main__":
+    sim_models.run_main(main)
