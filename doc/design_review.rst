@@ -10,8 +10,10 @@ working concrete cases through it and recomputing its budgets. Every
 finding below was shown by a failing case. Rows R1 to R9 come from the
 first review, S1 to S5 from the review of the revised plan, and C1 to C8
 from the review of the core clock H-tree (sections 10.6 and 11.3 of the
-design specification). Each R and S finding is fixed in the design
-specification. A C finding marked open is still a listed miss. High marks a case in which frames are lost, corrupted or
+design specification). Rows F1 to F6 come from simulations of the
+frozen RTL with legal input, and change the design and the interface
+specification. Each R and S finding is fixed in the design
+specification. A C or F finding marked open is still a listed miss. High marks a case in which frames are lost, corrupted or
 released at the wrong time, or a limit is missed. Medium marks a budget,
 bound or rate that was wrong. A run marked planned has no result yet.
 
@@ -128,6 +130,31 @@ C7    core_clk_out leads the port registers by  high      The port buffer of cor
 C8    Section 11.5 says the M6 straps cross     low       Text corrected                          none needed
       the east-west buses, while 10.5 runs
       them east-west.
+F1    A 2048-byte add frame admitted right      high      Behind an add frame the next one        bench run hold (case A
+      behind a short add frame, whose words               starts only once the words ahead are    sweep)
+      were still on their way to the transmit             in the transmit FIFO. A word that
+      FIFO, took the hold buffer to 257 words,            finds the buffer full is dropped and
+      and an overwritten transit frame left               its frame leaves with an inverted FCS
+      with a valid FCS.
+F2    With the receive clock 200 ppm fast the   high      The idle word is left out while         bench runs errors (case
+      idle word after /T/ was never left out,             transit words wait in the hold buffer,  B) and pool (case C)
+      since the merge's credit kept the FIFO              a flag passed through a synchronizer
+      below the waiver's 12 words, and the
+      hold buffer overran.
+F3    A stream without idle words at 200 ppm    high      Open. The receive stream must carry     project check hold-offset,
+      gains a word every 12.8 us. After a                 idle words (interface specification,    which fails (listed)
+      2048-byte add frame the buffer has no               section 2.2), and a frame that loses a
+      room for them, and the relay's own                  word leaves with an inverted FCS
+      output is such a stream while it drains.
+F4    A runt whose sequence number byte lies    medium    A frame takes part only if the byte     bench run renumber
+      in its FCS advanced its flow's entry.               lies ahead of its FCS
+F5    The residence time, registered a cycle    medium    The link delays are registered with     bench run compensation
+      after the core's copy, met the new link             the residence time
+      delay of the next copy.
+F6    Frames right after a core reset took the  medium    The receivers stay in reset until the   bench runs resets_alone
+      copy's reset values, and a READ's result            core has its configuration, and the     and resets_min
+      changed while its acknowledge crossed.              result loads only while the
+                                                          acknowledge is low
 ====  ========================================  ========  ======================================  ==========================
 
 2 Status of the covering runs

@@ -162,6 +162,29 @@ def run_tool(command, log=None, timeout=600, cwd=ROOT):
     return process.returncode, (Path(log).read_text(errors="replace") if log else output)
 
 
+# Verilator build of a bench over the RTL with the kit's models; the
+# binary is out/obj/NAME.
+def verilator_build(out, top, name, rtl, sources, include=(), jobs=3, timeout=900):
+    for path in rtl + sources:
+        if not Path(path).is_file():
+            fail(f"missing source {path}")
+    macros = macro_models(out / "models")
+    cells = kit_cell_files()
+    wrappers = cell_wrappers(rtl, out / "models/cell_variants.v")
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
+               "-j", str(jobs), "--top-module", top, "-Mdir", str(out / "obj"), "-o", name,
+               *[f"-I{path}" for path in include],
+               *rtl, *sources, *macros, *cells, wrappers]
+    log = out / "build.log"
+    status, _ = run_tool(command, log, timeout=timeout)
+    binary = out / "obj" / name
+    if status != 0 or not binary.is_file():
+        print("".join(log.read_text().splitlines(True)[-20:]))
+        fail(f"Verilator build of {top} failed (log {log})")
+    return binary
+
+
 def run_main(main):
     try:
         code = main()

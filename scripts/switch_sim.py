@@ -49,24 +49,7 @@ def main():
         if Path(path).name not in names:
             fail(f"--replace {path}: no design file of that name")
         rtl[names.index(Path(path).name)] = str(Path(path).resolve())
-    for path in rtl + bench:
-        if not Path(path).is_file():
-            fail(f"missing source {path}")
-    macros = sim_models.macro_models(out / "models")
-    cells = sim_models.kit_cell_files()
-    wrappers = sim_models.cell_wrappers(rtl, out / "models/cell_variants.v")
-
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
-               "-j", "3", "--top-module", top, "-Mdir", str(out / "obj"), "-o", "bench_sim",
-               *[f"-I{path}" for path in include],
-               *bench, *rtl, *macros, *cells, wrappers]
-    log = out / "build.log"
-    status, _ = sim_models.run_tool(command, log, timeout=BUILD_SECONDS)
-    binary = out / "obj/bench_sim"
-    if status != 0 or not binary.is_file():
-        print("".join(log.read_text().splitlines(True)[-20:]))
-        fail(f"Verilator build of the testbench failed (log {log})")
+    binary = sim_models.verilator_build(out, top, "bench_sim", rtl, bench, include, timeout=BUILD_SECONDS)
 
     # ---------------------------------------------------------------- run
     plusargs = ["+test=switch"]

@@ -36,20 +36,8 @@ def build(out, replace):
         if Path(path).name not in names:
             fail(f"--replace {path}: no design file of that name")
         rtl[names.index(Path(path).name)] = str(Path(path).resolve())
-    macros = sim_models.macro_models(out / "models")
-    cells = sim_models.kit_cell_files()
-    wrappers = sim_models.cell_wrappers(rtl, out / "models/cell_variants.v")
-
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
-               "-j", str(JOBS), "--top-module", "latency_tb", "-Mdir", str(out / "obj"), "-o", "latency_sim",
-               *rtl, *macros, *cells, wrappers, str(ROOT / "tests/latency_tb.sv")]
-    log = out / "build.log"
-    status, _ = sim_models.run_tool(command, log, timeout=BUILD_SECONDS)
-    binary = out / "obj/latency_sim"
-    if status != 0 or not binary.is_file():
-        print("".join(log.read_text().splitlines(True)[-20:]))
-        fail(f"Verilator build failed (log {log})")
+    binary = sim_models.verilator_build(out, "latency_tb", "latency_sim", rtl, [str(ROOT / "tests/latency_tb.sv")],
+                                        jobs=JOBS, timeout=BUILD_SECONDS)
     return binary
 
 
