@@ -5,7 +5,6 @@
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
 
@@ -39,18 +38,7 @@ def main():
     # ---------------------------------------------------------------- run
     plusargs = ["+test=hold_offset", f"+period_ns={PERIOD_NS}"]
     log = out / "hold_offset.log"
-    try:
-        status = subprocess.run([str(binary), *plusargs], cwd=ROOT, capture_output=True, text=True,
-                                timeout=RUN_SECONDS)
-    except subprocess.TimeoutExpired:
-        fail(f"hold_offset run timed out after {RUN_SECONDS} s")
-    text = status.stdout + status.stderr
-    log.write_text(text)
-
-    # Verilator's closing report follows $finish; the bench's last line is
-    # the one before it.
-    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
-    last = lines[-1].strip() if lines else ""
+    code, text, last = sim_models.run_bench(binary, plusargs, log, RUN_SECONDS)
     lost = {lane: re.findall(rf"^FIGURE transit_frames_lost_{lane} (\d+)$", text, re.M) for lane in LANES}
     first_loss = re.findall(r"^FIGURE transit_first_loss_us (\S+)$", text, re.M)
     errors = re.findall(r"^ERROR .*$", text, re.M)
@@ -69,8 +57,8 @@ def main():
             figures += f", first at {first_loss[0]} us into the stream"
         if any(counts.values()):
             problems.append(figures)
-    if status.returncode != 0:
-        problems.append(f"simulator exit code {status.returncode}")
+    if code != 0:
+        problems.append(f"simulator exit code {code}")
     if last not in ("BENCH PASS", "BENCH FAIL"):
         problems.append(f"no verdict, last line '{last}'")
     elif last != "BENCH PASS" or errors:

@@ -185,6 +185,20 @@ def verilator_build(out, top, name, rtl, sources, include=(), jobs=3, timeout=90
     return binary
 
 
+# One run of a bench binary from the project's root. Verilator's closing
+# report follows $finish, so the bench's own last line is the one before it.
+def run_bench(binary, plusargs, log, timeout):
+    try:
+        status = subprocess.run([str(binary), *plusargs], cwd=ROOT, capture_output=True, text=True,
+                                timeout=timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"{' '.join(plusargs)} timed out after {timeout} s")
+    text = status.stdout + status.stderr
+    Path(log).write_text(text)
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    return status.returncode, text, (lines[-1].strip() if lines else "")
+
+
 def run_main(main):
     try:
         code = main()

@@ -6,7 +6,6 @@
 import argparse
 import json
 import re
-import subprocess
 import sys
 from pathlib import Path
 
@@ -57,24 +56,13 @@ def main():
         plusargs.append(f"+seed={args.seed}")
     plusargs.append(f"+period_ns={first_clock_period()}")
     log = out / "switch.log"
-    try:
-        status = subprocess.run([str(binary), *plusargs], cwd=ROOT, capture_output=True, text=True,
-                                timeout=RUN_SECONDS)
-    except subprocess.TimeoutExpired:
-        fail(f"switch run timed out after {RUN_SECONDS} s")
-    text = status.stdout + status.stderr
-    log.write_text(text)
-
-    # Verilator's closing report follows $finish; the bench's last line is
-    # the one before it.
-    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
-    last = lines[-1].strip() if lines else ""
+    code, text, last = sim_models.run_bench(binary, plusargs, log, RUN_SECONDS)
     phase = re.findall(r"^FIGURE min_core_clk_phase_ps (-?\d+)", text, re.M)
     switches = re.findall(r"^FIGURE mode_switches (-?\d+)", text, re.M)
 
     problems = []
-    if status.returncode != 0:
-        problems.append(f"simulator exit code {status.returncode}")
+    if code != 0:
+        problems.append(f"simulator exit code {code}")
     if last != "BENCH PASS":
         problems.append(f"last line is '{last}', not BENCH PASS")
     if re.search(r"BENCH FAIL|%Error|Assertion failed", text):

@@ -2793,14 +2793,6 @@ module calendula_rly_tb;
       end
     endtask
 
-    task automatic test_renumber_runts();
-      watchdog_ns = 60000.0;
-      bring_up(1'b0);
-      std_config();
-      renumber_runts();
-      check_counters("renumber runts", 1'b1);
-    endtask
-
     // ========================================================================
     // Test: two registers written in consecutive cycles under delay frames
     // ========================================================================
@@ -2886,14 +2878,6 @@ module calendula_rly_tb;
       end
     endtask
 
-    task automatic test_register_pair();
-      watchdog_ns = 80000.0;
-      bring_up(1'b0);
-      std_config();
-      register_pair_sweep();
-      check_counters("register pair", 1'b1);
-    endtask
-
     // ========================================================================
     // Test: frames at the end of a core reset
     // ========================================================================
@@ -2950,13 +2934,6 @@ module calendula_rly_tb;
         drain(12000.0, 1'b1, "frames at the end of a core reset");
         lose_copies = 1'b0;
       end
-    endtask
-
-    task automatic test_reset_first_frames();
-      watchdog_ns = 80000.0;
-      bring_up(1'b0);
-      std_config();
-      reset_first_frames();
     endtask
 
     // ========================================================================
@@ -3069,14 +3046,6 @@ module calendula_rly_tb;
       if (answered == 0) fail("READ against a core reset: no reset fell while an answered READ crossed");
     endtask
 
-    task automatic test_reset_seq_read();
-      watchdog_ns = 80000.0;
-      bring_up(1'b0);
-      std_config();
-      seq_read_reset_sweep();
-      check_counters("sequence READ against a core reset");
-    endtask
-
     // ========================================================================
     // Merge under saturated transit
     // ========================================================================
@@ -3179,13 +3148,6 @@ module calendula_rly_tb;
                                                          ? delay_peak(transit[0]) : delay_peak(transit[1])));
     endtask
 
-    task automatic test_hold_sweep();
-      watchdog_ns = 20000.0;
-      bring_up(1'b0);
-      std_config();
-      hold_sweep();
-    endtask
-
     // ========================================================================
     // Test: add frame at a random moment into relayed traffic
     // ========================================================================
@@ -3236,13 +3198,6 @@ module calendula_rly_tb;
       check_counters("hold random", 1'b1);
       $display("FIGURE add_frames_taken_into_transit %0d", taken);
       $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit)));
-    endtask
-
-    task automatic test_hold_random();
-      watchdog_ns = 20000.0;
-      bring_up(1'b0);
-      std_config();
-      hold_random();
     endtask
 
     // ========================================================================
@@ -3323,13 +3278,6 @@ module calendula_rly_tb;
       $display("FIGURE tx_idle_words_left_out %0d", left_out[0] + left_out[1]);
     endtask
 
-    task automatic test_hold_drain();
-      watchdog_ns = 20000.0;
-      bring_up(1'b0);
-      std_config();
-      hold_drain();
-    endtask
-
     // ========================================================================
     // Test: receive clocks 200 ppm fast on a stream without idle words
     // ========================================================================
@@ -3381,6 +3329,35 @@ module calendula_rly_tb;
       if (first_lost_us >= 0.0) $display("FIGURE transit_first_loss_us %0.1f", first_lost_us);
     endtask
 
+    // ========================================================================
+    // Test: one round of a run alone, after bring-up
+    // ========================================================================
+
+    task automatic test_round(string name);
+      watchdog_ns = 80000.0;
+      bring_up(1'b0);
+      std_config();
+      case (name)
+        "renumber_runts": begin
+          renumber_runts();
+          check_counters("renumber runts", 1'b1);
+        end
+        "register_pair": begin
+          register_pair_sweep();
+          check_counters("register pair", 1'b1);
+        end
+        "reset_first_frames": reset_first_frames();
+        "reset_seq_read": begin
+          seq_read_reset_sweep();
+          check_counters("sequence READ against a core reset");
+        end
+        "hold_sweep":  hold_sweep();
+        "hold_random": hold_random();
+        "hold_drain":  hold_drain();
+        default: fail($sformatf("no round named %s", name));
+      endcase
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3421,13 +3398,13 @@ module calendula_rly_tb;
       "resets_alone": runner.test_resets_alone();
       "resets_min":   runner.test_resets_min();
       "hold":         runner.test_hold();
-      "renumber_runts":     runner.test_renumber_runts();
-      "register_pair":      runner.test_register_pair();
-      "reset_first_frames": runner.test_reset_first_frames();
-      "reset_seq_read":     runner.test_reset_seq_read();
-      "hold_sweep":   runner.test_hold_sweep();
-      "hold_random":  runner.test_hold_random();
-      "hold_drain":   runner.test_hold_drain();
+      "renumber_runts",
+      "register_pair",
+      "reset_first_frames",
+      "reset_seq_read",
+      "hold_sweep",
+      "hold_random",
+      "hold_drain":   runner.test_round(name);
       "hold_offset":  runner.test_hold_offset();
       default: begin
         fail($sformatf("unknown test %s", name));
