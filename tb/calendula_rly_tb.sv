@@ -2878,6 +2878,17 @@ module calendula_rly_tb;
       end
     endtask
 
+    // core_rst_n low for 1 us, with the window in which the checks expect
+    // the core quiet
+    task automatic core_reset_low();
+      now_ns = $realtime;
+      core_reset_from_ns = $realtime;
+      core_quiet_from_ns = $realtime + 10.0 * core_period_ns;
+      core_quiet_to_ns = $realtime + 1000.0;
+      set_reset(K_CORE, 1'b0);
+      #1000.0;
+    endtask
+
     // ========================================================================
     // Test: frames at the end of a core reset
     // ========================================================================
@@ -2902,12 +2913,7 @@ module calendula_rly_tb;
 
       for (int round = 0; round < 6; round++) begin
         port = round % 2;
-        now_ns = $realtime;
-        core_reset_from_ns = $realtime;
-        core_quiet_from_ns = $realtime + 10.0 * core_period_ns;
-        core_quiet_to_ns = $realtime + 1000.0;
-        set_reset(K_CORE, 1'b0);
-        #1000.0;
+        core_reset_low();
 
         // A frame whose /S/ comes in the first 3 us after the reset may be
         // discarded whole, with its copy. The core has its configuration
@@ -2968,12 +2974,7 @@ module calendula_rly_tb;
 
       if (with_reset) begin
         #(write_ns + reset_after_ns - $realtime);
-        now_ns = $realtime;
-        core_reset_from_ns = $realtime;
-        core_quiet_from_ns = $realtime + 10.0 * core_period_ns;
-        core_quiet_to_ns = $realtime + 1000.0;
-        set_reset(K_CORE, 1'b0);
-        #1000.0;
+        core_reset_low();
         set_reset(K_CORE, 1'b1);
         now_ns = $realtime;
         model_reset_core();
