@@ -23,46 +23,52 @@ Bars outside the outline mark the other 796 pins by interface.
 `scripts/layout_image.py` draws it, with the pin groups taken from the pin
 table in `flow/calendula_rly/setup.tcl`.
 
-**Status: not signed off.** Since release 1.0 the flow builds the core
-clock as an H-tree of its own on M6 and M7, and the constraints limit
-fanout to 30 (records `runs/r17_core_clock_htree.rst`,
-`runs/r19_balanced_htree.rst` and `runs/r20_macro_edge_buffers.rst`).
-Each buffer of the tree drives one grandchild's share of the loads; a
-buffer whose node falls on an SRAM stands at the SRAM's edge on its
-loads' side, and global routing holds back no M6 or M7 tracks, so no
-clock net leaves its box over the release row. In run r21 (commit 0b1bf0f)
-the tree measures 345.8 ps of insertion and 77.9 ps of skew at SS in
-`func25` on the tree stage's estimate, within the 350 and 80 ps limits,
-and 356.9 ps and 84.2 ps on its global route. Its detailed routing held
-three markers from iteration 19 on and stalled in iteration 53. Commit
-3f5985a stops the router at its 32nd iteration and reroutes the nets
-named at the markers left. Run r22 built that commit with `make signoff`
-from an empty build folder and repeated r21 line for line up to detailed
-routing, but was stopped at the start of its third detailed routing iteration,
-with r21's markers so far and a router peak of 46.2 GB (record
-`runs/r22_routed_htree.rst`),
-so the new tree still has no routed layout. Three trials that slow the
-fast leaf drivers moved the skew on the tree stage's estimate by 0.6 ps at
-best (same record). On r16's routed tree the
-global route read the insertion 21 ps over the final SPEF and the skew
-within 1.1 ps of it, so the H-tree's routed figures are not known, and the flow at the
-head of main is not known to pass `make signoff`.
+**Status: not signed off.** The head of main differs from release 1.0
+in three ways, and none of them has a routed layout yet.
+
+- The core clock is an H-tree of the flow's own on M6 and M7, and the
+  constraints limit fanout to 30 (records `runs/r17_core_clock_htree.rst`
+  to `runs/r22_routed_htree.rst`). Run r21's detailed routing stalled on
+  three markers; the router now stops at its 32nd iteration and reroutes
+  the nets named at the markers left, which no run has reached yet.
+- The RTL is mended for the six faults of design review rows F1 to F6
+  (section "RTL freeze"): the hold buffer's admission after an add frame
+  and a guard that drops a word rather than overwrite one, the idle word
+  left out while transit words wait, runts in renumbering, the
+  compensation addend across a register update, frames right after a core
+  reset, and the sequence command result across a core reset. The bench
+  has a round for each, which fails on the frozen RTL.
+- `core_clk_out` hangs on the H-tree among the leaf drivers, and the
+  release, add and time-of-day ports are timed against it at its pin, as
+  the locked limits now ask. On r16's layout, where it left ahead of the
+  trunk, the release outputs left the outside logic 261 ps of their
+  427 ps.
+
+Run r24 builds the head (commit fe8e2c6) with `make gds` from an empty
+build folder (record `runs/r24_repairs_forwarded_clock.rst`). At its tree
+stage the core clock measures 341.0 ps of insertion and 76.3 ps of skew
+at SS in `func25`, within the 350 and 80 ps limits, and the ports on
+`core_clk_out` meet setup and hold at SS and FF on that stage's estimate.
+Detailed routing takes more than this working session on the present
+machine, so r24 has no routed layout, and no figure on a final SPEF
+exists for the H-tree or the new port timing. One case of the clock offset
+stays a listed miss (`hold-offset` in `signoff/pending`): on a stream
+without idle words, 200 ppm faster than the transmit clock, behind a
+2048-byte add frame, the hold buffer fills and 7 of 520 transit frames
+leave shortened with an inverted FCS. A relay's own output is such a
+stream while it drains its hold buffer.
 
 Release 1.1 is not made. Run r16 remains the current layout, built with
 `make gds` at commit 7022f40 from a clean checkout and an empty build
 folder (record `runs/r16_hold_in_every_mode.rst`). The sign-off command
-gives SIGNOFF PASS on it with the release bars at commit c2525e1, in
-`func25`, `func10` and `shift` at SS, TT and FF (section "Release 1.0"). Against r14, hold is now
-repaired on the global route in every mode, with extra margin where
-extraction took it back, and the router keeps its V1 away from the cuts
-in the clock gates' clock pins, which clears the last `V1.S.2` markers.
-Two of the project's own checks still fail, each in `signoff/pending`
-with its figure and cause: core_clk insertion (383.5 ps against 350 ps)
-and skew (120.6 ps against 80 ps), missed by three recorded attempts
-(record r12, core clock insertion and skew), and the switching check on
-the routed clock path (424 ps against 427 ps), whose figure cannot be met
-by a clock path with any duty-cycle distortion. The block is therefore
-not signed off.
+gave SIGNOFF PASS on it with the release bars at commit c2525e1, under
+the locked limits of that commit, in `func25`, `func10` and `shift` at
+SS, TT and FF (section "Release 1.0"). It does not meet the present
+limits' port budgets, and it has the RTL faults of rows F1 to F6. Two of
+the project's own checks also fail on it, each in `signoff/pending` with
+its figure and cause: core_clk insertion (383.5 ps against 350 ps) and
+skew (120.6 ps against 80 ps), and the switching check on the routed
+clock path (424 ps against 427 ps).
 
 ## Targets and results
 
@@ -84,10 +90,12 @@ OCV.
 | Power | recorded | 133.2 mW in the workload at TT | r16 (7022f40) |
 | Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.99 % final, all cells but fill | r16 (7022f40) |
 | SLVT share | <= 32 % of cells | 3.43 % of 116,836 cells | r16 (7022f40) |
-| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 345.9 ps at SS at the tree stage (r22) and 356.9 ps on its global route (r21), with no routed layout | r16 (7022f40); r21 (0b1bf0f); r22 (3f5985a) |
-| core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 77.9 ps at SS at the tree stage (r22) and 84.2 ps on its global route (r21) | r16 (7022f40); r21 (0b1bf0f); r22 (3f5985a) |
-| Transit latency | <= 15 core cycles | 14 cycles worst word | r16 (latency check) |
-| Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r16 (switch check) |
+| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 341.0 ps at SS at the tree stage (r24) and 356.9 ps on its global route (r21), with no routed layout | r16 (7022f40); r21 (0b1bf0f); r24 (fe8e2c6) |
+| core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 76.3 ps at SS at the tree stage (r24) and 84.2 ps on its global route (r21) | r16 (7022f40); r21 (0b1bf0f); r24 (fe8e2c6) |
+| Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | missed on r16: release outputs leave 261 ps of 427 ps, add inputs must hold 135 ps; met at SS and FF in `func25` and `func10` on r24's tree stage (worst PORT_WORST), no routed figure | r16 (7022f40); r24 (fe8e2c6) |
+| Transit latency | <= 15 core cycles | 14 cycles worst word | r24 RTL (latency check) |
+| Hold buffer and clock offset | no buffered frame lost or corrupted | bench rounds of cases A to C pass; case D misses: 7 of 520 transit frames leave shortened with an inverted FCS on a stream without idle words at 200 ppm | r24 RTL (sign-off bench; hold-offset check) |
+| Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r24 RTL (switch check) |
 | Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output, test mux and core_clk_out at SS, 398 ps at the worst tree net; three attempts at the switch cells left 424 ps | r16 (switch-netlist check); r17 section 3 |
 | Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r16 (reset-x check) |
 | Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r16 (scan check) |
@@ -96,10 +104,20 @@ OCV.
 
 ## RTL freeze
 
-The RTL is frozen at commit 030226a (the `rtl/` folder has not changed
-since). Later RTL changes need a reason from a report, a review finding or
-a failing test. The frozen outline, which the locked limits hold as the
-goal `die_area_um2` (at most 62,499):
+The RTL was frozen at commit 030226a. It has since changed only for the
+faults of design review rows F1 to F6, each with a bench round that
+fails on the frozen RTL and passes on the present one.
+
+| Row | Commit | Change |
+|---|---|---|
+| F1 | 874108b, fe8e2c6 | an add frame behind another starts once that frame's words are in the transmit FIFO; a transit word that finds the hold buffer full is dropped and its frame leaves with an inverted FCS |
+| F2 | 3fb6057 | the idle word after a frame is left out while transit words wait in the hold buffer |
+| F4 | 2e0ce8f | a frame takes part in renumbering only if its sequence number byte lies ahead of its FCS |
+| F5 | 14aa4dc | the link delays are registered with the residence time |
+| F6 | 275d6db, 5bd1aa6 | the receivers stay in reset until the core has its configuration; the sequence command result loads only while its acknowledge is low |
+
+The frozen outline, which the locked limits hold as the goal
+`die_area_um2` (at most 62,499), is unchanged:
 
 | Figure | Value |
 |---|---|
@@ -107,7 +125,7 @@ goal `die_area_um2` (at most 62,499):
 | die height | 197.640 um |
 | die_area_um2 | 62,498.5 |
 | SRAM keep-out of the clock synthesizer | 79.056 x 59.400 um at the south-west corner |
-| starting utilization, cells and macros over the core less the keep-out | 52.76 % (target 53 %) |
+| starting utilization, cells and macros over the core less the keep-out | 52.82 % in r24 (target 53 %) |
 
 ## Sign-off and the project's own checks
 
@@ -118,8 +136,9 @@ each in `build/calendula_rly/reports/project_checks.txt`: utilization at
 the floorplan and on the final database, SLVT share, core_clk insertion
 and skew (`scripts/clock_tree.tcl`, on the final stage's SPEF), transit
 latency, the switching simulation on the RTL and on the routed clock path
-with SDF at SS and FF, the four-state reset simulation and the scan shift
-through every chain. Each was seen to fail on a bad input. A miss of one
+with SDF at SS and FF, the four-state reset simulation, the scan shift
+through every chain, and the clock offset on a stream without idle words
+(`scripts/hold_offset.py`). Each was seen to fail on a bad input. A miss of one
 of them stands in `signoff/pending` under a key without a colon.
 
 `make handoff` builds the views that chip integration takes (GDS, abstract
@@ -167,17 +186,17 @@ routing 95 min), and sign-off a further 68 min. On the machine of run
 r22 the stages up to detailed routing took 131 min and detailed
 routing's first iteration alone 45 min (record r22), so there a
 `make signoff` from an empty build folder takes well over r16's times.
+The bench's twelve runs take about a minute together, over the 40 s that
+the sign-off command's help asks for, which lengthens the mutants and
+gate-level runs.
 
 ## Release 1.1
 
-Release 1.1 is to rebuild the core clock tree to meet 350 ps of
-insertion and 80 ps of skew and ship from one `make signoff` on its
-commit. It is not made: the H-tree of runs r21 and r22 meets both limits
-on the tree stage's estimate (345.9 and 77.9 ps in r22) but reads 356.9
-and 84.2 ps on r21's global route, the detailed routing of both runs was
-stopped, and release 1.0 below is the current release. The flow at the head of main builds the H-tree, so its
-`make signoff` is not expected to pass; commit c2525e1 still builds
-release 1.0's layout.
+Release 1.1 is to ship the H-tree, the RTL repairs and the port timing
+against `core_clk_out` from one `make signoff` on its commit. It is not
+made: no run of the head has reached detailed routing's end, so release
+1.0 below is the current release, and commit c2525e1 still builds its
+layout. The head's `make signoff` is not known to pass.
 
 ## Release 1.0
 
