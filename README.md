@@ -48,7 +48,9 @@ Run r24 builds the head (commit fe8e2c6) with `make gds` from an empty
 build folder (record `runs/r24_repairs_forwarded_clock.rst`). At its tree
 stage the core clock measures 341.0 ps of insertion and 76.3 ps of skew
 at SS in `func25`, within the 350 and 80 ps limits, and the ports on
-`core_clk_out` meet setup and hold at SS and FF on that stage's estimate.
+`core_clk_out` meet hold at SS and FF and setup at FF on that stage's
+estimate, and miss setup at SS in `func25` by 15.1 ps (from an input to
+`rel_bytes[2]`'s register), before the global route's repair.
 Detailed routing takes more than this working session on the present
 machine, so r24 has no routed layout, and no figure on a final SPEF
 exists for the H-tree or the new port timing. One case of the clock offset
@@ -92,7 +94,7 @@ OCV.
 | SLVT share | <= 32 % of cells | 3.43 % of 116,836 cells | r16 (7022f40) |
 | core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 341.0 ps at SS at the tree stage (r24) and 356.9 ps on its global route (r21), with no routed layout | r16 (7022f40); r21 (0b1bf0f); r24 (fe8e2c6) |
 | core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 76.3 ps at SS at the tree stage (r24) and 84.2 ps on its global route (r21) | r16 (7022f40); r21 (0b1bf0f); r24 (fe8e2c6) |
-| Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | missed on r16: release outputs leave 261 ps of 427 ps, add inputs must hold 135 ps; met at SS and FF in `func25` and `func10` on r24's tree stage (worst PORT_WORST), no routed figure | r16 (7022f40); r24 (fe8e2c6) |
+| Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | missed on r16: release outputs leave 261 ps of 427 ps, add inputs must hold 135 ps; on r24's tree stage hold met at SS and FF (worst +32.8 ps, FF), setup met at FF and in `func10`, and missed at SS in `func25` by 15.1 ps (an input to `rel_bytes[2]`), before the global route's repair; no routed figure | r16 (7022f40); r24 (fe8e2c6) |
 | Transit latency | <= 15 core cycles | 14 cycles worst word | r24 RTL (latency check) |
 | Hold buffer and clock offset | no buffered frame lost or corrupted | bench rounds of cases A to C pass; case D misses: 7 of 520 transit frames leave shortened with an inverted FCS on a stream without idle words at 200 ppm | r24 RTL (sign-off bench; hold-offset check) |
 | Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | r24 RTL (switch check) |
