@@ -61,6 +61,9 @@ r21    0b1bf0f     groute    -5.6      -0.02        -         +14.0     0       
 r22t   00c2ffb+    cts       -34.5     -0.38        -         +10.0     -         -      27,798     leaf driver trials, best of three (17)
 r22    3f5985a     droute    -5.6      -0.02        -         +14.0     0         6,400  27,798     r21's flow with marker rounds, stopped (18)
 r22m   3f5985a+    droute    -         -            -         -         -         -      27,798     r22 with two memory pools, stopped (19)
+r23t   42e98f1+    cts       -         -            -         -         -         -      27,798     core_clk_out on the H-tree, ports at the pin (20)
+r23    9497317     cts       -41.1     -0.54        -         -95.2     -         -      27,835     RTL repairs, two-corner port timing (21)
+r24    fe8e2c6     cts       -46.1     -1.58        -         +10.0     -         -      27,842     RTL repairs and forwarded clock (22)
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 
 The numbers in the Record column refer to the notes below.
@@ -125,6 +128,15 @@ detailed routing, so it has no final database. Recorded in
 (19) Detailed routing of r22's global route with the C library's memory
 pools held to two; stopped in pin access. Recorded in
 ``r22_routed_htree``.
+(20) Tree stage only, on the netlist of the RTL freeze; its port timing
+was read by a script of the run's own, one corner at a time, and it was
+stopped in its shift stage. Recorded in ``r24_repairs_forwarded_clock``.
+(21) The tree stage's own figures after its repair, in a session with
+both corners loaded; its hold miss is one that a single-corner session
+does not read. Stopped in its global route. Recorded in
+``r24_repairs_forwarded_clock``.
+(22) The tree stage's own figures after its repair. Recorded in
+``r24_repairs_forwarded_clock``.
 
 2 Records
 =========
@@ -149,4 +161,5 @@ pools held to two; stopped in pin access. Recorded in
    r19_balanced_htree
    r20_macro_edge_buffers
    r22_routed_htree
+   r24_repairs_forwarded_clock
    switching_record
