@@ -337,8 +337,8 @@ module calendula_rly
   lane_word_t   e_mg_word;
   logic         e_eg_valid;
   lane_word_t   e_eg_word;
-  logic [4:0]   e_tx_level;
-  logic         e_holding;
+  logic [5:0]   e_tx_level;
+  logic         e_hold_high;
   logic         e_tx_write;
 
   rx_front u_rx_front_w (
@@ -388,7 +388,7 @@ module calendula_rly
     .add_bytes     (adde_bytes),
     .tx_level      (e_tx_level),
     .tx_write      (e_tx_write),
-    .holding       (e_holding),
+    .hold_high     (e_hold_high),
     .out_valid     (e_mg_valid),
     .out_word      (e_mg_word),
     .ev_add_abort  (events.add_abort_e)
@@ -419,7 +419,7 @@ module calendula_rly
     .in_word    (e_eg_word),
     .level      (e_tx_level),
     .write      (e_tx_write),
-    .holding    (e_holding),
+    .hold_high  (e_hold_high),
     .ev_frame   (events.tx_frame_e),
     .tx_clk     (tx_clk_t),
     .tx_rst_n   (tx_rst_n_s),
@@ -442,8 +442,8 @@ module calendula_rly
   lane_word_t   w_mg_word;
   logic         w_eg_valid;
   lane_word_t   w_eg_word;
-  logic [4:0]   w_tx_level;
-  logic         w_holding;
+  logic [5:0]   w_tx_level;
+  logic         w_hold_high;
   logic         w_tx_write;
 
   rx_front u_rx_front_e (
@@ -493,7 +493,7 @@ module calendula_rly
     .add_bytes     (addw_bytes),
     .tx_level      (w_tx_level),
     .tx_write      (w_tx_write),
-    .holding       (w_holding),
+    .hold_high     (w_hold_high),
     .out_valid     (w_mg_valid),
     .out_word      (w_mg_word),
     .ev_add_abort  (events.add_abort_w)
@@ -524,7 +524,7 @@ module calendula_rly
     .in_word    (w_eg_word),
     .level      (w_tx_level),
     .write      (w_tx_write),
-    .holding    (w_holding),
+    .hold_high  (w_hold_high),
     .ev_frame   (events.tx_frame_w),
     .tx_clk     (tx_clk_t),
     .tx_rst_n   (tx_rst_n_s),

@@ -17,16 +17,17 @@ module egress_merge
   input  logic        add_sop,
   input  logic        add_eop,
   input  logic [2:0]  add_bytes,
-  input  logic [4:0]  tx_level,
+  input  logic [5:0]  tx_level,
   input  logic        tx_write,
-  output logic        holding,
+  output logic        hold_high,
   output logic        out_valid,
   output lane_word_t  out_word,
   output logic        ev_add_abort
 );
 
-  localparam int TX_WORDS    = 16;
+  localparam int TX_WORDS    = 32;
   localparam int START_LEVEL = 11;
+  localparam int HIGH_WORDS  = 232;
   localparam int MAX_WORDS   = MAX_FRAME / 8;
 
   logic rst;
@@ -46,11 +47,11 @@ module egress_merge
   // only picks one.
 
   logic       tx_write_seen;
-  logic [4:0] in_flight;
-  logic [4:0] in_flight_kept;
-  logic [4:0] in_flight_added;
-  logic [5:0] total_kept;
-  logic [5:0] total_added;
+  logic [5:0] in_flight;
+  logic [5:0] in_flight_kept;
+  logic [5:0] in_flight_added;
+  logic [6:0] total_kept;
+  logic [6:0] total_added;
   logic       credit;
   logic       credit_next;
   logic       credit_quiet;
@@ -60,21 +61,21 @@ module egress_merge
   logic       commit_quiet;
   logic       commit_busy;
 
-  assign in_flight_kept  = in_flight - 5'(tx_write_seen);
-  assign in_flight_added = in_flight + 5'd1 - 5'(tx_write_seen);
+  assign in_flight_kept  = in_flight - 6'(tx_write_seen);
+  assign in_flight_added = in_flight + 6'd1 - 6'(tx_write_seen);
   assign total_kept      = {1'b0, tx_level} + {1'b0, in_flight_kept};
   assign total_added     = {1'b0, tx_level} + {1'b0, in_flight_added};
   // The transit input comes late, so each result is formed with and
   // without a transit word and transit_valid picks one.
-  assign credit_quiet    = commit_quiet ? total_added < 6'(TX_WORDS) : total_kept < 6'(TX_WORDS);
-  assign credit_busy     = commit_busy ? total_added < 6'(TX_WORDS) : total_kept < 6'(TX_WORDS);
+  assign credit_quiet    = commit_quiet ? total_added < 7'(TX_WORDS) : total_kept < 7'(TX_WORDS);
+  assign credit_busy     = commit_busy ? total_added < 7'(TX_WORDS) : total_kept < 7'(TX_WORDS);
   assign credit_next     = transit_valid ? credit_busy : credit_quiet;
-  assign start_room      = commit_quiet ? total_added <= 6'(START_LEVEL) : total_kept <= 6'(START_LEVEL);
+  assign start_room      = commit_quiet ? total_added <= 7'(START_LEVEL) : total_kept <= 7'(START_LEVEL);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_write_seen <= 1'b0;
-      in_flight     <= 5'd0;
+      in_flight     <= 6'd0;
       credit        <= 1'b0;
     end else begin
       tx_write_seen <= tx_write;
@@ -580,13 +581,14 @@ module egress_merge
     end
   end
 
-  // Transit words waiting in the buffer tell the transmitter that it is
-  // behind, which then leaves out its optional idle words.
+  // A nearly full buffer tells the transmitter to send every frame directly
+  // behind the one before, without the idle word it keeps after every
+  // eighth.
   always_ff @(posedge clk) begin
     if (rst) begin
-      holding <= 1'b0;
+      hold_high <= 1'b0;
     end else begin
-      holding <= stored | pending;
+      hold_high <= stored_words >= 9'(HIGH_WORDS);
     end
   end
 
@@ -709,7 +711,7 @@ module egress_merge
       add_landing <= 1'b0;
     end else if (add_issue) begin
       add_landing <= 1'b1;
-    end else if (read || direct || in_flight == 5'd0) begin
+    end else if (read || direct || in_flight == 6'd0) begin
       add_landing <= 1'b0;
     end
   end

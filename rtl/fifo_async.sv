@@ -1,10 +1,11 @@
 // ============================================================================
-// fifo_async.sv : 16-word asynchronous FIFO with Gray pointers
+// fifo_async.sv : asynchronous FIFO of 2**ADDR_BITS words with Gray pointers
 // ============================================================================
 
 module fifo_async #(
-  parameter int WIDTH = 64,
-  parameter bit MARKS = 1'b0
+  parameter int WIDTH     = 64,
+  parameter bit MARKS     = 1'b0,
+  parameter int ADDR_BITS = 4
 ) (
   // write side
   input  logic             wr_clk,
@@ -14,7 +15,7 @@ module fifo_async #(
   input  logic             wr_mark,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
-  output logic [4:0]       wr_level,
+  output logic [ADDR_BITS:0] wr_level,
 
   // read side
   input  logic             rd_clk,
@@ -23,19 +24,24 @@ module fifo_async #(
   input  logic             rd_mark,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
-  output logic [4:0]       rd_level,
+  output logic [ADDR_BITS:0] rd_level,
   output logic             rd_marked,
   output logic             rd_clear
 );
 
-  function automatic logic [4:0] to_gray(logic [4:0] value);
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  // pointers and counts carry one bit more than a row address
+  typedef logic [ADDR_BITS:0] ptr_t;
+
+  function automatic ptr_t to_gray(ptr_t value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [4:0] from_gray(logic [4:0] code);
-    logic [4:0] value;
-    value[4] = code[4];
-    for (int k = 3; k >= 0; k--) begin
+  function automatic ptr_t from_gray(ptr_t code);
+    ptr_t value;
+    value[ADDR_BITS] = code[ADDR_BITS];
+    for (int k = ADDR_BITS - 1; k >= 0; k--) begin
       value[k] = value[k + 1] ^ code[k];
     end
     return value;
@@ -47,27 +53,27 @@ module fifo_async #(
 
   logic       wr_rst;
   logic       wr_clear_q;
-  logic [4:0] wr_ptr;
-  logic [4:0] wr_ptr_gray;
-  logic [4:0] wr_ptr_next;
+  ptr_t       wr_ptr;
+  ptr_t       wr_ptr_gray;
+  ptr_t       wr_ptr_next;
   logic       write;
-  logic [4:0] rd_ptr_gray_s;
+  ptr_t       rd_ptr_gray_s;
   logic       rd_rst_s;
   logic       rd_clear_s;
-  logic [4:0] rd_ptr_seen;
+  ptr_t       rd_ptr_seen;
 
   // read side state sent to the write side
   logic       rd_rst;
   logic       rd_clear_q;
-  logic [4:0] rd_ptr;
-  logic [4:0] rd_ptr_gray;
+  ptr_t       rd_ptr;
+  ptr_t       rd_ptr_gray;
 
   always_ff @(posedge wr_clk) begin
     wr_rst <= ~wr_rst_n;
   end
 
   sync_bit #(
-    .WIDTH (7)
+    .WIDTH (ADDR_BITS + 3)
   ) u_sync_to_wr (
     .clk (wr_clk),
     .d   ({rd_ptr_gray, rd_rst, rd_clear_q}),
@@ -79,7 +85,7 @@ module fifo_async #(
   // reads a pointer while it jumps, and both restart from zero.
   assign wr_ready    = ~wr_rst & ~wr_clear_q & ~rd_clear_s;
   assign write       = wr_en & wr_ready;
-  assign wr_ptr_next = write ? wr_ptr + 5'd1 : wr_ptr;
+  assign wr_ptr_next = write ? wr_ptr + ptr_t'(1) : wr_ptr;
 
   always_ff @(posedge wr_clk) begin
     wr_clear_q <= wr_rst | rd_rst_s;
@@ -99,11 +105,11 @@ module fifo_async #(
   // Both sums are formed from registers, so the write decision only selects
   // between them. The pointers may jump while either side is cleared, so
   // the level reads zero until the write side is ready again.
-  logic [4:0] level_now;
-  logic [4:0] level_up;
+  ptr_t       level_now;
+  ptr_t       level_up;
 
   assign level_now = wr_ptr - rd_ptr_seen;
-  assign level_up  = level_now + 5'd1;
+  assign level_up  = level_now + ptr_t'(1);
 
   always_ff @(posedge wr_clk) begin
     rd_ptr_seen <= from_gray(rd_ptr_gray_s);
@@ -120,14 +126,14 @@ module fifo_async #(
   // Storage
   // ==========================================================================
 
-  logic [15:0][WIDTH-1:0] rows;
+  logic [DEPTH-1:0][WIDTH-1:0] rows;
 
-  for (genvar i = 0; i < 16; i++) begin : g_row
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
     logic             row_en;
     logic             row_clk;
     logic [WIDTH-1:0] row_q;
 
-    assign row_en = write & (wr_ptr[3:0] == i[3:0]);
+    assign row_en = write & (wr_ptr[ADDR_BITS-1:0] == i[ADDR_BITS-1:0]);
 
     clk_gate u_gate (
       .clk     (wr_clk),
@@ -147,7 +153,7 @@ module fifo_async #(
   // Read side
   // ==========================================================================
 
-  logic [4:0] wr_ptr_gray_s;
+  ptr_t       wr_ptr_gray_s;
   logic       wr_rst_s;
   logic       wr_clear_s;
   logic       read;
@@ -157,7 +163,7 @@ module fifo_async #(
   end
 
   sync_bit #(
-    .WIDTH (7)
+    .WIDTH (ADDR_BITS + 3)
   ) u_sync_to_rd (
     .clk (rd_clk),
     .d   ({wr_ptr_gray, wr_rst, wr_clear_q}),
@@ -177,8 +183,8 @@ module fifo_async #(
       rd_ptr      <= '0;
       rd_ptr_gray <= '0;
     end else if (read) begin
-      rd_ptr      <= rd_ptr + 5'd1;
-      rd_ptr_gray <= to_gray(rd_ptr + 5'd1);
+      rd_ptr      <= rd_ptr + ptr_t'(1);
+      rd_ptr_gray <= to_gray(rd_ptr + ptr_t'(1));
     end
   end
 
@@ -186,17 +192,17 @@ module fifo_async #(
   // The head reads as zero while the read side is cleared. The clear gates
   // the mux output rather than the row select, which keeps it off the
   // pointer compare.
-  logic [15:0] rd_select;
+  logic [DEPTH-1:0] rd_select;
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      rd_select[i] = rd_ptr[3:0] == i[3:0];
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_select[i] = rd_ptr[ADDR_BITS-1:0] == i[ADDR_BITS-1:0];
     end
   end
 
   always_comb begin
     rd_data = '0;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       rd_data = rd_data | (rows[i] & {WIDTH{rd_select[i]}});
     end
     rd_data = rd_data & {WIDTH{~rd_clear}};
@@ -212,24 +218,24 @@ module fifo_async #(
   // the pointer rules, so the read side knows a marked word is held before
   // it reaches the head.
   if (MARKS) begin : g_marks
-    logic [4:0] wr_count;
-    logic [4:0] wr_count_gray;
-    logic [4:0] wr_count_gray_s;
-    logic [4:0] rd_count;
-    logic [4:0] rd_count_gray;
+    ptr_t       wr_count;
+    ptr_t       wr_count_gray;
+    ptr_t       wr_count_gray_s;
+    ptr_t       rd_count;
+    ptr_t       rd_count_gray;
 
     always_ff @(posedge wr_clk) begin
       if (rd_clear_s) begin
         wr_count      <= '0;
         wr_count_gray <= '0;
       end else if (write & wr_mark) begin
-        wr_count      <= wr_count + 5'd1;
-        wr_count_gray <= to_gray(wr_count + 5'd1);
+        wr_count      <= wr_count + ptr_t'(1);
+        wr_count_gray <= to_gray(wr_count + ptr_t'(1));
       end
     end
 
     sync_bit #(
-      .WIDTH (5)
+      .WIDTH (ADDR_BITS + 1)
     ) u_sync_marks (
       .clk (rd_clk),
       .d   (wr_count_gray),
@@ -241,8 +247,8 @@ module fifo_async #(
         rd_count      <= '0;
         rd_count_gray <= '0;
       end else if (read & rd_mark) begin
-        rd_count      <= rd_count + 5'd1;
-        rd_count_gray <= to_gray(rd_count + 5'd1);
+        rd_count      <= rd_count + ptr_t'(1);
+        rd_count_gray <= to_gray(rd_count + ptr_t'(1));
       end
     end
 

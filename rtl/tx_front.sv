@@ -9,9 +9,9 @@ module tx_front
   input  logic        core_rst_n,
   input  logic        in_valid,
   input  lane_word_t  in_word,
-  output logic [4:0]  level,
+  output logic [5:0]  level,
   output logic        write,
-  input  logic        holding,
+  input  logic        hold_high,
   output logic        ev_frame,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
@@ -21,6 +21,11 @@ module tx_front
 );
 
   localparam int FIFO_WIDTH = 68;
+  localparam int FIFO_BITS  = 5;
+
+  // Of consecutive frames, at most this many go without an idle word after
+  // them while the hold buffer is not nearly full.
+  localparam int LEAVE_RUN = 7;
 
   localparam logic [63:0] WORD_IDLE  = 64'h0707_0707_0707_0707;
   localparam logic [63:0] WORD_START = 64'hD555_5555_5555_55FB;
@@ -79,14 +84,15 @@ module tx_front
 
   logic                  rd_valid;
   logic [FIFO_WIDTH-1:0] rd_data;
-  logic [4:0]            rd_level;
+  logic [FIFO_BITS:0]    rd_level;
   logic                  rd_marked;
   logic                  rd_clear;
   logic                  fetch;
 
   fifo_async #(
-    .WIDTH (FIFO_WIDTH),
-    .MARKS (1'b1)
+    .WIDTH     (FIFO_WIDTH),
+    .MARKS     (1'b1),
+    .ADDR_BITS (FIFO_BITS)
   ) u_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
@@ -154,22 +160,29 @@ module tx_front
   assign head_eop   = head_q[67];
 
   // start threshold, counting the head word
-  logic [4:0] held;
-  logic       start_ready;
+  logic [FIFO_BITS:0] held;
+  logic               start_ready;
 
-  assign held        = rd_level + {4'd0, head_valid};
-  assign start_ready = head_valid & ((held >= 5'd8) | rd_marked | head_eop);
+  assign held        = rd_level + {{FIFO_BITS{1'b0}}, head_valid};
+  assign start_ready = head_valid & ((held >= 6'd8) | rd_marked | head_eop);
 
-  // The idle word after a frame is left out while transit words wait in
-  // the merge's hold buffer. The FIFO level cannot tell this, since the
-  // merge's credit keeps it at 9 to 13 words whether or not words wait.
-  logic gap_waived;
+  // The next frame follows the word that holds /T/ directly when it can
+  // start, so a backlog drains. After LEAVE_RUN frames in a row followed
+  // directly, the next is followed by one idle word, which a transmitter
+  // downstream with a slower clock can leave out, even while this one
+  // drains a backlog. Only while the merge's hold buffer is nearly full is
+  // that idle word left out too.
+  logic       hold_high_s;
+  logic [2:0] left_run;
+  logic       gap_waived;
 
-  sync_bit u_sync_holding (
+  sync_bit u_sync_hold_high (
     .clk (tx_clk),
-    .d   (holding),
-    .q   (gap_waived)
+    .d   (hold_high),
+    .q   (hold_high_s)
   );
+
+  assign gap_waived = left_run != 3'(LEAVE_RUN) | hold_high_s;
 
   tx_state_t state;
   tx_state_t state_next;
@@ -194,7 +207,7 @@ module tx_front
         end
       end
 
-      // one idle word owed after a terminate in lanes 4 to 7
+      // the idle word owed after the word of a terminate
       TX_GAP: begin
         if (start_ready & gap_waived) begin
           send_start = 1'b1;
@@ -215,13 +228,7 @@ module tx_front
           send_data = 1'b1;
           take      = 1'b1;
           if (head_eop) begin
-            if (head_bytes == 3'd0) begin
-              state_next = TX_TERM;
-            end else if (head_bytes[2]) begin
-              state_next = TX_GAP;
-            end else begin
-              state_next = TX_IDLE;
-            end
+            state_next = head_bytes == 3'd0 ? TX_TERM : TX_GAP;
           end
         end
       end
@@ -229,7 +236,7 @@ module tx_front
       // terminate alone after a full last word
       TX_TERM: begin
         send_term  = 1'b1;
-        state_next = TX_IDLE;
+        state_next = TX_GAP;
       end
 
       TX_SKIP: begin
@@ -260,6 +267,18 @@ module tx_front
 
   always_ff @(posedge tx_clk) begin
     state <= state_next;
+  end
+
+  // frames in a row followed directly by the next; any idle word sent
+  // between frames ends the run
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      left_run <= 3'd0;
+    end else if (state == TX_GAP && send_start) begin
+      left_run <= left_run == 3'(LEAVE_RUN) ? left_run : left_run + 3'd1;
+    end else if ((state == TX_GAP || state == TX_IDLE) && !send_start) begin
+      left_run <= 3'd0;
+    end
   end
 
   // PCS word
