@@ -63,7 +63,7 @@ r22    3f5985a     droute    -5.6      -0.02        -         +14.0     0       
 r22m   3f5985a+    droute    -         -            -         -         -         -      27,798     r22 with two memory pools, stopped (19)
 r23t   42e98f1+    cts       -         -            -         -         -         -      27,798     core_clk_out on the H-tree, ports at the pin (20)
 r23    9497317     cts       -41.1     -0.54        -         -95.2     -         -      27,835     RTL repairs, two-corner port timing (21)
-r24    fe8e2c6     cts       -46.1     -1.58        -         +10.0     -         -      27,842     RTL repairs and forwarded clock (22)
+r24    fe8e2c6     droute    -5.6      -0.09        -         -         0         5,912  27,842     RTL repairs and forwarded clock (22)
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 
 The numbers in the Record column refer to the notes below.
@@ -135,8 +135,9 @@ stopped in its shift stage. Recorded in ``r24_repairs_forwarded_clock``.
 both corners loaded; its hold miss is one that a single-corner session
 does not read. Stopped in its global route. Recorded in
 ``r24_repairs_forwarded_clock``.
-(22) The tree stage's own figures after its repair. Recorded in
-``r24_repairs_forwarded_clock``.
+(22) The routing stage's figures after its last repair, and the markers
+after the second iteration of detailed routing, which was 30 % into its
+third when the session ended. Recorded in ``r24_repairs_forwarded_clock``.
 
 2 Records
 =========

@@ -120,7 +120,21 @@ func10, FF    +37.1        +779.7        +32.8        +856.3
 The SS setup miss runs from an input to ``rel_bytes[2]``'s register,
 before the global route's repair.
 
-RESULT_R24_ROUTE
+The global route took the clock nets on M6 and M7 and needed extra
+iterations to remove overflow, then ended with none: 1,158,021 um of
+wire, M2 to M4 at 38 to 42 % of their resources. Before repair it read
+-118.99 ps setup and +0.62 ps hold. The repair inserted 983 buffers on
+495 nets and left -9.61 ps setup (TNS -168.5 ps) and -4.15 ps hold. The
+hold sessions then added 5,448 hold buffers in func25, 40 in func10 and
+490 in shift. The routing stage's last repair read -16.26 ps on 51
+endpoints and left -5.61 ps (TNS -85.4 ps) on 28, with 136 threshold
+swaps in the release queues and scheduler.
+
+Detailed routing took 22 min for pin access, then 46.5 min for its first
+iteration (34,189 markers, peak 45.0 GB) and 50.7 min for its second
+(5,912 markers, peak 46.6 GB). It was 30 % into its third iteration
+(5,326 markers) when the session ended. It was not resumed, since the
+hold buffer and transmit spacing repairs of run r25 change the RTL.
 
 4 Bench
 =======
