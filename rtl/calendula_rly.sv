@@ -337,7 +337,7 @@ module calendula_rly
   lane_word_t   e_mg_word;
   logic         e_eg_valid;
   lane_word_t   e_eg_word;
-  logic [6:0]   e_tx_level;
+  logic [5:0]   e_tx_level;
   logic         e_hold_high;
   logic         e_tx_write;
 
@@ -442,7 +442,7 @@ module calendula_rly
   lane_word_t   w_mg_word;
   logic         w_eg_valid;
   lane_word_t   w_eg_word;
-  logic [6:0]   w_tx_level;
+  logic [5:0]   w_tx_level;
   logic         w_hold_high;
   logic         w_tx_write;
 

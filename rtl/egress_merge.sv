@@ -17,7 +17,7 @@ module egress_merge
   input  logic        add_sop,
   input  logic        add_eop,
   input  logic [2:0]  add_bytes,
-  input  logic [6:0]  tx_level,
+  input  logic [5:0]  tx_level,
   input  logic        tx_write,
   output logic        hold_high,
   output logic        out_valid,
@@ -25,9 +25,9 @@ module egress_merge
   output logic        ev_add_abort
 );
 
-  localparam int TX_WORDS    = 64;
+  localparam int TX_WORDS    = 32;
   localparam int START_LEVEL = 11;
-  localparam int HIGH_WORDS  = 224;
+  localparam int HIGH_WORDS  = 228;
   localparam int MAX_WORDS   = MAX_FRAME / 8;
 
   logic rst;
@@ -50,8 +50,8 @@ module egress_merge
   logic [5:0] in_flight;
   logic [5:0] in_flight_kept;
   logic [5:0] in_flight_added;
-  logic [7:0] total_kept;
-  logic [7:0] total_added;
+  logic [6:0] total_kept;
+  logic [6:0] total_added;
   logic       credit;
   logic       credit_next;
   logic       credit_quiet;
@@ -63,14 +63,14 @@ module egress_merge
 
   assign in_flight_kept  = in_flight - 6'(tx_write_seen);
   assign in_flight_added = in_flight + 6'd1 - 6'(tx_write_seen);
-  assign total_kept      = {1'b0, tx_level} + {2'b00, in_flight_kept};
-  assign total_added     = {1'b0, tx_level} + {2'b00, in_flight_added};
+  assign total_kept      = {1'b0, tx_level} + {1'b0, in_flight_kept};
+  assign total_added     = {1'b0, tx_level} + {1'b0, in_flight_added};
   // The transit input comes late, so each result is formed with and
   // without a transit word and transit_valid picks one.
-  assign credit_quiet    = commit_quiet ? total_added < 8'(TX_WORDS) : total_kept < 8'(TX_WORDS);
-  assign credit_busy     = commit_busy ? total_added < 8'(TX_WORDS) : total_kept < 8'(TX_WORDS);
+  assign credit_quiet    = commit_quiet ? total_added < 7'(TX_WORDS) : total_kept < 7'(TX_WORDS);
+  assign credit_busy     = commit_busy ? total_added < 7'(TX_WORDS) : total_kept < 7'(TX_WORDS);
   assign credit_next     = transit_valid ? credit_busy : credit_quiet;
-  assign start_room      = commit_quiet ? total_added <= 8'(START_LEVEL) : total_kept <= 8'(START_LEVEL);
+  assign start_room      = commit_quiet ? total_added <= 7'(START_LEVEL) : total_kept <= 7'(START_LEVEL);
 
   always_ff @(posedge clk) begin
     if (rst) begin

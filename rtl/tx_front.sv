@@ -9,7 +9,7 @@ module tx_front
   input  logic        core_rst_n,
   input  logic        in_valid,
   input  lane_word_t  in_word,
-  output logic [6:0]  level,
+  output logic [5:0]  level,
   output logic        write,
   input  logic        hold_high,
   output logic        ev_frame,
@@ -21,7 +21,7 @@ module tx_front
 );
 
   localparam int FIFO_WIDTH = 68;
-  localparam int FIFO_BITS  = 6;
+  localparam int FIFO_BITS  = 5;
 
   // Of consecutive frames, at most this many go without an idle word after
   // them while the hold buffer is not nearly full.
@@ -164,7 +164,7 @@ module tx_front
   logic               start_ready;
 
   assign held        = rd_level + {{FIFO_BITS{1'b0}}, head_valid};
-  assign start_ready = head_valid & ((held >= 7'd8) | rd_marked | head_eop);
+  assign start_ready = head_valid & ((held >= 6'd8) | rd_marked | head_eop);
 
   // The next frame follows the word that holds /T/ directly when it can
   // start, so a backlog drains. After LEAVE_RUN frames in a row followed

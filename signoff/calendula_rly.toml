@@ -101,7 +101,7 @@ reason = "four-phase request and acknowledge between the register file and its c
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_front_e.u_fifo.wr_ptr_gray", "u_rx_front_w.u_fifo.wr_ptr_gray", "u_tx_front_e.u_fifo.wr_ptr_gray", "u_tx_front_w.u_fifo.wr_ptr_gray", "u_tx_front_e.u_fifo.rd_ptr_gray", "u_tx_front_w.u_fifo.rd_ptr_gray", "u_rx_front_e.u_fifo.wr_ptr[4]", "u_rx_front_w.u_fifo.wr_ptr[4]", "u_tx_front_e.u_fifo.wr_ptr[6]", "u_tx_front_w.u_fifo.wr_ptr[6]", "u_tx_front_e.u_fifo.rd_ptr[6]", "u_tx_front_w.u_fifo.rd_ptr[6]"]
+from   = ["u_rx_front_e.u_fifo.wr_ptr_gray", "u_rx_front_w.u_fifo.wr_ptr_gray", "u_tx_front_e.u_fifo.wr_ptr_gray", "u_tx_front_w.u_fifo.wr_ptr_gray", "u_tx_front_e.u_fifo.rd_ptr_gray", "u_tx_front_w.u_fifo.rd_ptr_gray", "u_rx_front_e.u_fifo.wr_ptr[4]", "u_rx_front_w.u_fifo.wr_ptr[4]", "u_tx_front_e.u_fifo.wr_ptr[5]", "u_tx_front_w.u_fifo.wr_ptr[5]", "u_tx_front_e.u_fifo.rd_ptr[5]", "u_tx_front_w.u_fifo.rd_ptr[5]"]
 reason = "Gray pointers of the asynchronous FIFOs; a Gray pointer's top bit equals the binary one, and synthesis keeps one register for both"
 
 [[crossing]]
