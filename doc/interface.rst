@@ -105,15 +105,7 @@ register ring is specified then. It passes and answers words on
 ``scan_clk``.
 
 The SoC orders mode changes. The core clock goes to 25G before the port
-clocks do, and the port clocks go to 10G before the core clock does. The
-receive and transmit port clocks may differ by up to 200 ppm. A transmit
-clock slower than the receive clock is absorbed by leaving out idle
-words (section 3.3), so the received stream must carry idle words that
-the transmitter can leave out. At 200 ppm a stream without them gains
-one word in the hold buffer every 12.8 us at 25G until the buffer is
-full (section 4.7). The relay's own output is such a stream while it
-drains its hold buffer, and while add frames follow each other with /T/
-in lanes 0 to 3.
+clocks do, and the port clocks go to 10G before the core clock does.
 
 The modes are listed below.
 
@@ -124,6 +116,43 @@ func25  853.33 ps  2560 ps (390.625 MHz)             10 ns
 func10  2133.3 ps  6400 ps (156.25 MHz)              10 ns
 shift   10 ns      10 ns (scan_clk)                  10 ns (scan_clk)
 ======  =========  ================================  ==================
+
+The receive and transmit port clocks of one relay may differ by up to
+200 ppm. This holds when each port clock is within 100 ppm of nominal,
+as 802.3 requires, and a ring of relays is specified on that assumption.
+A transmitter absorbs a transmit clock slower than its receive clock by
+sending fewer words than it receives. Only whole idle words between
+frames can be left out, because frames start only in lane 0 and every
+word of a frame is sent. The relay sends its frames back to back where
+it can, and keeps one idle word after at least one frame in eight while
+its hold buffer holds fewer than 224 words (section 3.3).
+
+While nothing is left out, a stream of back-to-back 2048-byte frames
+adds one word to the hold buffer about every 19 frames (12.8 us at 25G)
+at a transmit clock 200 ppm slower. The streams that are absorbed at
+that offset are given below.
+
+=====================================  ==========================================================
+Received stream                        Absorbed
+=====================================  ==========================================================
+an idle word after at least one        always. A frame needs 0.05 words left out, and one idle
+frame in eight (every 802.3 source,    word in eight frames gives 0.125.
+and every relay of this design while
+its hold buffer holds fewer than 224
+words)
+no idle words                          while the hold buffer has room. From the 224-word mark its
+                                       last 32 words take about 620 frames. Behind a 2048-byte add
+                                       frame the buffer takes about 700 frames (460 us at 25G).
+=====================================  ==========================================================
+
+A relay's own output goes without idle words only while its hold buffer
+holds 224 words or more. Fed with a stream that has the one-in-eight
+idle words, the buffer falls from its peak back below 224 words at 0.075
+words a frame at 200 ppm (0.125 less 0.05), and faster with more idle
+words. A stream that stays without idle words for longer than the hold
+buffer's room allows, at a receive clock 200 ppm fast, cannot be
+absorbed by any transmitter. It fills the hold buffer, and transit words
+are then discarded as section 4.7 gives.
 
 3 Receive and transmit ports
 ============================
@@ -180,13 +209,19 @@ bytes, or not at all.
 
 The transmitter sends /S/ in lane 0 only, followed by the standard
 preamble and delimiter in the same word. A frame starts once 8 of its
-words, or its last word, are in the 16-word transmit FIFO. After the
-word that holds /T/, the next /S/ may follow in the next word when /T/
-is in lanes 0 to 3, and one idle word is sent first when /T/ is in lanes
-4 to 7. That idle word is left out while transit words wait in the
-egress hold buffer (section 4.7), which absorbs a transmit clock slower
-than the receive clock and drains the buffer after an add frame. Between
-frames every lane is /I/.
+words, or its last word, are in the 64-word transmit FIFO. Between frames
+the transmitter keeps to the rules below.
+
+- After the word that holds /T/, the next frame's /S/ word follows
+  directly when that frame can start. This holds for /T/ in any lane, and
+  for the word of /T/ alone after a frame whose last word is full.
+- After seven frames in a row, each followed directly by the next /S/,
+  the next frame end is followed by at least one idle word.
+- While the egress hold buffer (section 4.7) holds 224 words or more, that
+  frame end is followed directly as well. The transmitter takes the level
+  through a synchronizer, a few transmit clock cycles late.
+- Idle words are sent whenever no frame can start, and every lane of an
+  idle word is /I/.
 
 If the FIFO runs empty inside a frame (an underrun), the frame is ended
 with /E/ in the next lane followed by /T/. Underrun cannot occur in
@@ -359,8 +394,9 @@ frame, only once every word of that frame has reached the transmit FIFO.
 Transit words that arrive while an add frame is taken are held in the
 256-word hold buffer and drain ahead of any later add frame. A transit
 word that finds the hold buffer full is discarded, and the frame that
-loses it leaves with an inverted FCS. ``ready`` depends on no input of
-the same cycle.
+loses it leaves with an inverted FCS. The buffer does not fill on the
+streams that section 2.2 gives as absorbed. ``ready`` depends on no input
+of the same cycle.
 
 4.8 Time of day
 ---------------
