@@ -10,12 +10,14 @@ working concrete cases through it and recomputing its budgets. Every
 finding below was shown by a failing case. Rows R1 to R9 come from the
 first review, S1 to S5 from the review of the revised plan, and C1 to C8
 from the review of the core clock H-tree (sections 10.6 and 11.3 of the
-design specification). Rows F1 to F6 come from simulations of the
-frozen RTL with legal input, and change the design and the interface
-specification. Each R and S finding is fixed in the design
-specification. A C or F finding marked open is still a listed miss. High marks a case in which frames are lost, corrupted or
-released at the wrong time, or a limit is missed. Medium marks a budget,
-bound or rate that was wrong. A run marked planned has no result yet.
+design specification). Rows F1 to F6 come from simulations of the frozen
+RTL with legal input, and rows G1 and G2 from simulations of the RTL
+mended for them. The F and G findings change the design and the
+interface specification. Each R and S finding is fixed in the design
+specification. A C, F or G finding marked open is still a listed miss.
+High marks a case in which frames are lost, corrupted or released at the
+wrong time, or a limit is missed. Medium marks a budget, bound or rate
+that was wrong. A run marked planned has no result yet.
 
 The findings are listed below.
 
@@ -136,15 +138,15 @@ F1    A 2048-byte add frame admitted right      high      Behind an add frame th
       FIFO, took the hold buffer to 257 words,            finds the buffer full is dropped and
       and an overwritten transit frame left               its frame leaves with an inverted FCS
       with a valid FCS.
-F2    With the receive clock 200 ppm fast the   high      The idle word is left out while         bench runs errors (case
-      idle word after /T/ was never left out,             transit words wait in the hold buffer,  B) and pool (case C)
-      since the merge's credit kept the FIFO              a flag passed through a synchronizer
-      below the waiver's 12 words, and the
+F2    With the receive clock 200 ppm fast the   high      The next frame follows the word of /T/  bench runs errors (case B)
+      idle word after /T/ was never left out,             directly whenever it can start, so the  and pool (case C)
+      since the merge's credit kept the FIFO              received idle words are left out (see
+      below the waiver's 12 words, and the                G2)
       hold buffer overran.
-F3    A stream without idle words at 200 ppm    high      Open. The receive stream must carry     project check hold-offset,
-      gains a word every 12.8 us. After a                 idle words (interface specification,    which fails (listed)
-      2048-byte add frame the buffer has no               section 2.2), and a frame that loses a
-      room for them, and the relay's own                  word leaves with an inverted FCS
+F3    A stream without idle words at 200 ppm    high      Mended with G1 and G2. Such a stream    project check hold-offset
+      gains a word every 12.8 us. After a                 is absorbed while the hold buffer has
+      2048-byte add frame the buffer has no               room (interface specification, section
+      room for them, and the relay's own                  2.2)
       output is such a stream while it drains.
 F4    A runt whose sequence number byte lies    medium    A frame takes part only if the byte     bench run renumber
       in its FCS advanced its flow's entry.               lies ahead of its FCS
@@ -155,6 +157,21 @@ F6    Frames right after a core reset took the  medium    The receivers stay in 
       copy's reset values, and a READ's result            core has its configuration, and the     and resets_min
       changed while its acknowledge crossed.              result loads only while the
                                                           acknowledge is low
+G1    A 2048-byte add frame into transit        high      Transmit FIFO of 64 words, with the     bench run hold (its round
+      spaced as the relay sent it overflowed              merge's credit counted against 64, and  for this case), project
+      the hold buffer at 0 ppm. The count of              the count of section 6 redone for it    check hold-offers
+      section 6 took the words ahead of the               (210 words by the count)
+      add frame as sent at the port rate and
+      16 add words as unsent, and the peak
+      reached 257 words.
+G2    A stream without idle words, as the       high      Frames sent back to back, with an idle  project check hold-offset
+      relay sent it while draining its hold               word kept after at least one frame in   (400 frames at 200 ppm,
+      buffer or under add traffic, overflowed             eight and left out only from 224 held   add frame on an idle lane
+      a downstream relay 200 ppm slower.                  words up (interface specification,      and offered into the
+                                                          section 3.3), and the 64-word transmit  stream, stream spaced as
+                                                          FIFO                                    the relay sends it),
+                                                                                                  bench's transmit spacing
+                                                                                                  check
 ====  ========================================  ========  ======================================  ==========================
 
 2 Status of the covering runs
@@ -162,7 +179,9 @@ F6    Frames right after a core reset took the  medium    The receivers stay in 
 
 Every bench run named in the table passes on the current RTL (sign-off
 bench, twelve of twelve runs), and the instrumented latency check measures
-14 cycles against the limit of 15 (R6).
+14 cycles against the limit of 15 (R6). The hold buffer peaks that the
+hold-offers and hold-offset checks measure for rows G1 and G2 are given
+in the design specification, section 6.
 
 The clock runs of R5 and R9 are in records r05 and r08. The first tree
 measured 598.5 ps of insertion and 227.1 ps of skew at SS on the tree
