@@ -214,7 +214,7 @@ the transmitter keeps to the rules below.
 
 - After the word that holds /T/, the next frame's /S/ word follows
   directly when that frame can start. This holds for /T/ in any lane, and
-  for the word of /T/ alone after a frame whose last word is full.
+  for the separate /T/ word after a frame whose last word is full.
 - After seven frames in a row, each followed directly by the next /S/,
   the next frame end is followed by at least one idle word.
 - While the egress hold buffer (section 4.7) holds 224 words or more, that
