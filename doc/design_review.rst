@@ -157,18 +157,18 @@ F6    Frames right after a core reset took the  medium    The receivers stay in 
       copy's reset values, and a READ's result            core has its configuration, and the     and resets_min
       changed while its acknowledge crossed.              result loads only while the
                                                           acknowledge is low
-G1    A 2048-byte add frame into transit        high      Transmit FIFO of 64 words, with the     bench run hold (its round
-      spaced as the relay sent it overflowed              merge's credit counted against 64, and  for this case), project
+G1    A 2048-byte add frame into transit        high      Transmit FIFO of 32 words, with the     bench run hold (its round
+      spaced as the relay sent it overflowed              merge's credit counted against 32, and  for this case), project
       the hold buffer at 0 ppm. The count of              the count of section 6 redone for it    check hold-offers
-      section 6 took the words ahead of the               (210 words by the count)
+      section 6 took the words ahead of the               (242 words by the count)
       add frame as sent at the port rate and
       16 add words as unsent, and the peak
       reached 257 words.
 G2    A stream without idle words, as the       high      Frames sent back to back, with an idle  project check hold-offset
       relay sent it while draining its hold               word kept after at least one frame in   (400 frames at 200 ppm,
-      buffer or under add traffic, overflowed             eight and left out only from 224 held   add frame on an idle lane
+      buffer or under add traffic, overflowed             eight and left out only from 228 held   add frame on an idle lane
       a downstream relay 200 ppm slower.                  words up (interface specification,      and offered into the
-                                                          section 3.3), and the 64-word transmit  stream, stream spaced as
+                                                          section 3.3), and the 32-word transmit  stream, stream spaced as
                                                           FIFO                                    the relay sends it),
                                                                                                   bench's transmit spacing
                                                                                                   check

@@ -123,36 +123,42 @@ as 802.3 requires, and a ring of relays is specified on that assumption.
 A transmitter absorbs a transmit clock slower than its receive clock by
 sending fewer words than it receives. Only whole idle words between
 frames can be left out, because frames start only in lane 0 and every
-word of a frame is sent. The relay sends its frames back to back where
-it can, and keeps one idle word after at least one frame in eight while
-its hold buffer holds fewer than 224 words (section 3.3).
+word of a frame is sent. The relay sends a frame of L bytes in at most
+L + 16 bytes of words, its frames back to back where it can, and keeps
+one idle word after at least one frame in eight while its hold buffer
+holds fewer than 228 words (section 3.3).
 
 While nothing is left out, a stream of back-to-back 2048-byte frames
 adds one word to the hold buffer about every 19 frames (12.8 us at 25G)
 at a transmit clock 200 ppm slower. The streams that are absorbed at
 that offset are given below.
 
-=====================================  ==========================================================
-Received stream                        Absorbed
-=====================================  ==========================================================
-an idle word after at least one        always. A frame needs 0.05 words left out, and one idle
-frame in eight (every 802.3 source,    word in eight frames gives 0.125.
-and every relay of this design while
-its hold buffer holds fewer than 224
-words)
-no idle words                          while the hold buffer has room. From the 224-word mark its
-                                       last 32 words take about 620 frames. Behind a 2048-byte add
-                                       frame the buffer takes about 700 frames (460 us at 25G).
-=====================================  ==========================================================
+======================================  =========================================================
+Received stream                         Absorbed
+======================================  =========================================================
+gaps of 12 bytes on average, as 802.3   always. With the 8-byte preamble a frame takes L + 20
+sources send                            bytes, at least 4 more than the relay needs, and 200 ppm
+                                        of a 2048-byte frame is 0.4 bytes.
+an idle word after at least one frame   always. A 2048-byte frame needs 0.05 words left out, and
+in eight, as every relay of this        one idle word in eight frames gives 0.125.
+design sends while its hold buffer
+holds fewer than 228 words
+no idle words                           while the hold buffer has room. From the 228-word mark its
+                                        last 28 words take about 540 frames (360 us at 25G).
+                                        Behind the worst 2048-byte add frame, 14 words of room
+                                        take about 270 frames (180 us).
+======================================  =========================================================
 
 A relay's own output goes without idle words only while its hold buffer
-holds 224 words or more. Fed with a stream that has the one-in-eight
-idle words, the buffer falls from its peak back below 224 words at 0.075
-words a frame at 200 ppm (0.125 less 0.05), and faster with more idle
-words. A stream that stays without idle words for longer than the hold
-buffer's room allows, at a receive clock 200 ppm fast, cannot be
-absorbed by any transmitter. It fills the hold buffer, and transit words
-are then discarded as section 4.7 gives.
+holds 228 words or more. Fed with a stream that has the one-in-eight
+idle words, the buffer falls from its worst peak of 242 words back below
+the mark at 0.075 words a frame at 200 ppm (0.125 less 0.05), so within
+about 190 frames, fewer than the 270 that the relay downstream takes
+behind its own worst add frame. With more idle words it falls faster. A
+stream that stays without idle words for longer than the hold buffer's
+room allows, at a receive clock 200 ppm fast, cannot be absorbed by a
+transmitter that only leaves out idle words. It fills the hold buffer,
+and transit words are then discarded as section 4.7 gives.
 
 3 Receive and transmit ports
 ============================
@@ -209,7 +215,7 @@ bytes, or not at all.
 
 The transmitter sends /S/ in lane 0 only, followed by the standard
 preamble and delimiter in the same word. A frame starts once 8 of its
-words, or its last word, are in the 64-word transmit FIFO. Between frames
+words, or its last word, are in the 32-word transmit FIFO. Between frames
 the transmitter keeps to the rules below.
 
 - After the word that holds /T/, the next frame's /S/ word follows
@@ -217,7 +223,7 @@ the transmitter keeps to the rules below.
   for the separate /T/ word after a frame whose last word is full.
 - After seven frames in a row, each followed directly by the next /S/,
   the next frame end is followed by at least one idle word.
-- While the egress hold buffer (section 4.7) holds 224 words or more, that
+- While the egress hold buffer (section 4.7) holds 228 words or more, that
   frame end is followed directly as well. The transmitter takes the level
   through a synchronizer, a few transmit clock cycles late.
 - Idle words are sent whenever no frame can start, and every lane of an
