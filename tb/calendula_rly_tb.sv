@@ -1134,8 +1134,9 @@ module calendula_rly_tb;
                test_name, frames_out[0], frames_out[1], releases, ring_words_checked, frames_lost_ok,
                rel_idle_checked, rel_order_checked, $realtime / 1000.0, errors);
       $display("SUMMARY %s: %0d late idle release cycles", test_name, late_idle_cycles);
-      $display("SUMMARY %s: %0d frame starts checked (least margin %0.1f ns), idle word after /T/ in lanes 4 to 7 kept %0d (%0d with a start next) and left out %0d times, %0d core cycles checked in reset, %0d drained STATUS reads, %0d MODE_10G reads",
-               test_name, starts_checked, start_margin_min_ns, idle_kept[0] + idle_kept[1], idle_between[0] + idle_between[1],
+      $display("SUMMARY %s: %0d frame starts checked (least margin %0.1f ns), %0d frame ends followed directly by the next /S/ and %0d by an idle word, idle word after the eighth frame in a row kept %0d (%0d with a start next) and left out %0d times, %0d core cycles checked in reset, %0d drained STATUS reads, %0d MODE_10G reads",
+               test_name, starts_checked, start_margin_min_ns, frames_direct[0] + frames_direct[1],
+               frames_spaced[0] + frames_spaced[1], idle_kept[0] + idle_kept[1], idle_between[0] + idle_between[1],
                idle_left_out[0] + idle_left_out[1], quiet_cycles, rows_checks, mode_reads);
     endtask
 
@@ -2698,6 +2699,7 @@ module calendula_rly_tb;
       tb_frame f;
       tb_frame first[2];
       tb_frame short_add[2];
+      int directly;
       watchdog_ns = 60000.0;
       bring_up(1'b0);
       std_config();
@@ -2728,8 +2730,9 @@ module calendula_rly_tb;
         drain(20000.0, 1'b1, "hold");
       end
 
-      // /T/ in lanes 4 to 7, then a 64-byte add frame waiting in the FIFO
-      // with nothing behind it: one idle word goes between them
+      // /T/ in lanes 4 to 7, then a 64-byte add frame waiting in the FIFO,
+      // whose /S/ follows the word of /T/ directly
+      directly = 0;
       for (int round = 0; round < 8; round++) begin
         for (int lane = 0; lane < 2; lane++) begin
           if (round % 2 == 0) begin
@@ -2741,10 +2744,20 @@ module calendula_rly_tb;
           end
           short_add[lane] = send_add(lane, iq(nocopy_id(), 64, 0, 0, MAC_OTHER, 8'(round), 1'b0));
         end
-        drain(5000.0, 1'b0, "gap after /T/ in lanes 4 to 7");
+        drain(5000.0, 1'b0, "start after /T/ in lanes 4 to 7");
+        for (int lane = 0; lane < 2; lane++) begin
+          if (first[lane].wire_end_ns < 0.0 || short_add[lane].wire_ns < 0.0) continue;
+          if (short_add[lane].wire_ns - first[lane].wire_end_ns < 1.5 * port_period_ns) begin
+            directly++;
+          end else begin
+            fail($sformatf("%s: add frame %0d started %0.1f ns after the word of /T/ of frame %0d, not in the next word",
+                           lane == 0 ? "txe" : "txw", short_add[lane].id, short_add[lane].wire_ns - first[lane].wire_end_ns,
+                           first[lane].id));
+          end
+        end
       end
       check_counters("hold", 1'b1);
-      $display("FIGURE tx_idle_words_between_frames %0d", idle_between[0] + idle_between[1]);
+      $display("FIGURE add_frames_sent_directly_after_term %0d", directly);
       hold_sweep();
     endtask
 
@@ -3214,7 +3227,8 @@ module calendula_rly_tb;
       tb_frame first[2];
       tb_frame added[2];
       tb_frame transit[2][$];
-      int left_out[2];
+      int direct[2];
+      int spaced[2];
       real peak_words;
       real last_words;
       real fall_least;
@@ -3243,7 +3257,8 @@ module calendula_rly_tb;
       for (int lane = 0; lane < 2; lane++) begin
         wait_frame(added[lane], 1'b1, 4000.0);
         if (!added[lane].ended) fail($sformatf("hold drain: the add frame of lane %0d was not taken while transit arrived", lane));
-        left_out[lane] = idle_left_out[lane];
+        direct[lane] = frames_direct[lane];
+        spaced[lane] = frames_spaced[lane];
       end
 
       // receive clocks 200 ppm fast from here on
@@ -3254,19 +3269,26 @@ module calendula_rly_tb;
       rx_ppm[1] = 0.0;
 
       // Each idle word left out takes one word off the backlog, and each
-      // 2044-byte frame (257 words with its gap) adds 0.05 words at 200 ppm.
-      // The delay from /S/ to /S/ falls by 0.95 words a frame, so the 28
-      // frames lower it by about 26 words from the peak at the first one.
+      // 2044-byte frame (258 words with its gap) adds 0.05 words at 200 ppm.
+      // While words wait, every frame can start directly behind the one
+      // before, and only one in eight is followed by an idle word, besides
+      // the last frame of the stream. The delay from /S/ to /S/ then falls
+      // by about 0.83 words a frame, so the 28 frames lower it by about 23
+      // words from the peak at the first one.
       fall_least = 1.0e9;
       for (int port = 0; port < 2; port++) begin
-        left_out[port] = idle_left_out[port] - left_out[port];
+        direct[port] = frames_direct[port] - direct[port];
+        spaced[port] = frames_spaced[port] - spaced[port];
         peak_words = delay_peak(transit[port]);
         last_words = delay_words(transit[port][transit[port].size() - 1]);
         if (last_words < 0.0) fall_least = 0.0;
         else if (peak_words - last_words < fall_least) fall_least = peak_words - last_words;
-        $display("hold drain: lane %0d, %0.1f port words from /S/ to /S/ at the peak, %0.1f at the last frame, %0d idle words left out",
-                 port, peak_words, last_words, left_out[port]);
-        if (left_out[port] == 0) fail($sformatf("hold drain: no idle word left out on lane %0d while its hold buffer held words", port));
+        $display("hold drain: lane %0d, %0.1f port words from /S/ to /S/ at the peak, %0.1f at the last frame, %0d frame ends followed directly by the next /S/ and %0d by an idle word",
+                 port, peak_words, last_words, direct[port], spaced[port]);
+        if (spaced[port] > (direct[port] + spaced[port] + DIRECT_RUN) / (DIRECT_RUN + 1) + 1) begin
+          fail($sformatf("hold drain: %0d of %0d frame ends on lane %0d were followed by an idle word while its hold buffer held words, more than one in eight",
+                         spaced[port], direct[port] + spaced[port], port));
+        end
         if (last_words < 0.0 || peak_words - last_words < DRAIN_FALL_WORDS) begin
           fail($sformatf("hold drain: the delay of lane %0d fell from %0.1f to %0.1f port words over %0d frames, not by the %0.0f of a draining hold buffer",
                          port, peak_words, last_words, DRAIN_FRAMES, DRAIN_FALL_WORDS));
@@ -3276,7 +3298,7 @@ module calendula_rly_tb;
       $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit[0]) > delay_peak(transit[1])
                                                          ? delay_peak(transit[0]) : delay_peak(transit[1])));
       $display("FIGURE transit_delay_fall_words %0d", int'(fall_least));
-      $display("FIGURE tx_idle_words_left_out %0d", left_out[0] + left_out[1]);
+      $display("FIGURE tx_frames_followed_directly %0d", direct[0] + direct[1]);
     endtask
 
     // ========================================================================

@@ -23,33 +23,44 @@ module rly_pcs_sink
   bit     closed;
   logic [7:0] lane_byte;
   real    start_word_ns = 0.0;
-  bit     idle_due = 1'b0;
+  bit     term_seen = 1'b0;
   bit     idle_sent = 1'b0;
-  int     backlog;
+  bit     is_start;
+  int     run = 0;
+  int     waiting;
 
   // Outputs change on the rising edge, so they are read on the falling one.
   always @(negedge clk) begin
     now_ns = $realtime;
     port = lane == 0 ? "txe" : "txw";
 
-    // one idle word after /T/ in lanes 4 to 7, unless the FIFO holds 12 words
-    if (idle_sent && ctrl == 8'h01 && data == START_WORD) idle_between[lane]++;
-    idle_sent = 1'b0;
-    if (idle_due && tx_check_on && !reset_open && !$isunknown({data, ctrl})) begin
-      if (ctrl == 8'hFF && data == IDLE_WORD) begin
-        idle_kept[lane]++;
-        idle_sent = 1'b1;
-      end else begin
-        backlog = tx_backlog_words(lane);
-        if (backlog < 12) begin
-          fail($sformatf("%s: no idle word after /T/ in lanes 4 to 7 while at most %0d words were waiting for the port",
-                         port, backlog));
-        end else begin
+    // spacing after the word that holds /T/
+    if (!tx_check_on || reset_open || $isunknown({data, ctrl})) begin
+      idle_sent = 1'b0;
+      run = 0;
+    end else begin
+      is_start = ctrl == 8'h01 && data == START_WORD;
+      if (idle_sent && is_start) idle_between[lane]++;
+      idle_sent = 1'b0;
+      if (term_seen && is_start) begin
+        frames_direct[lane]++;
+        run++;
+        if (run > DIRECT_RUN && waiting < RUN_WAIT_WORDS) begin
+          fail($sformatf("%s: %0d frames in a row each followed directly by the next /S/ while at most %0d words were waiting for the port",
+                         port, run, waiting));
+        end else if (run > DIRECT_RUN) begin
           idle_left_out[lane]++;
         end
+      end else if (term_seen) begin
+        frames_spaced[lane]++;
+        if (run >= DIRECT_RUN) begin
+          idle_kept[lane]++;
+          idle_sent = ctrl == 8'hFF && data == IDLE_WORD;
+        end
+        run = 0;
       end
     end
-    idle_due = 1'b0;
+    term_seen = 1'b0;
 
     // frame words
     if (!tx_check_on) begin
@@ -84,8 +95,9 @@ module rly_pcs_sink
         end else if (lane_byte == CH_TERM) begin
           closed = 1'b1;
           how = error_seen ? 1 : 0;
-          idle_due = i >= 4;
           tx_frame(lane, bytes, how, start_word_ns);
+          term_seen = 1'b1;
+          waiting = tx_backlog_words(lane);
         end else if (lane_byte == CH_ERROR) begin
           error_seen = 1'b1;
         end else if (lane_byte == CH_IDLE) begin

@@ -93,6 +93,7 @@ package rly_tb_pkg;
     real    start_ns;
     real    end_ns;
     real    wire_ns;
+    real    wire_end_ns;
     bit     started;
     bit     ended;
     bit     done;
@@ -132,6 +133,7 @@ package rly_tb_pkg;
       start_ns = -1.0;
       end_ns = -1.0;
       wire_ns = -1.0;
+      wire_end_ns = -1.0;
       started = 1'b0;
       ended = 1'b0;
       done = 1'b0;
@@ -196,11 +198,17 @@ package rly_tb_pkg;
   localparam bit [7:0] CH_ERROR = 8'hFE;
 
   // Gap modes of rx_encode. GAP_RELAY ends the word of /T/ and adds one
-  // idle word when /T/ is in lanes 4 to 7, as the relay transmits.
-  // GAP_NONE ends the word of /T/ only, as the relay transmits when it
-  // leaves that idle word out.
-  localparam int GAP_RELAY = -1;
-  localparam int GAP_NONE  = -2;
+  // idle word after every eighth frame of the port, as the relay transmits
+  // while its hold buffer is not nearly full. GAP_NONE ends the word of /T/
+  // only, as the relay transmits while the buffer is nearly full.
+  // GAP_UPPER_LANES ends the word of /T/ and adds one idle word when /T/ is
+  // in lanes 4 to 7.
+  localparam int GAP_RELAY       = -1;
+  localparam int GAP_NONE        = -2;
+  localparam int GAP_UPPER_LANES = -3;
+
+  // frames encoded with GAP_RELAY, per port
+  int rx_relay_frames[2] = '{0, 0};
 
   typedef struct packed {
     int position;
@@ -208,7 +216,7 @@ package rly_tb_pkg;
   } ctrl_inject_t;
 
   // Appends one frame to the receive stream of a port. extra_gap adds idle
-  // bytes after the 12-byte minimum gap, or selects GAP_RELAY or GAP_NONE.
+  // bytes after the 12-byte minimum gap, or selects one of the gap modes.
   // cut_by_start leaves /T/ out so that the next frame's /S/ closes this
   // one (the frame's byte count must then bring the next start to lane 0
   // or 4).
@@ -272,7 +280,11 @@ package rly_tb_pkg;
       lane_ctrl.push_back(1'b1);
       gap = 11 + extra_gap;
       if (extra_gap < 0) gap = 7 - term_at % 8;
-      if (extra_gap == GAP_RELAY && term_at % 8 >= 4) gap += 8;
+      if (extra_gap == GAP_UPPER_LANES && term_at % 8 >= 4) gap += 8;
+      if (extra_gap == GAP_RELAY) begin
+        rx_relay_frames[port]++;
+        if (rx_relay_frames[port] % 8 == 0) gap += 8;
+      end
       while (gap > 0 || lane_data.size() % 4 != 0) begin
         lane_data.push_back(CH_IDLE);
         lane_ctrl.push_back(1'b1);
@@ -573,6 +585,18 @@ package rly_tb_pkg;
   // Transmit start and gap rules
   // ==========================================================================
 
+  // Of consecutive frames, at most DIRECT_RUN are followed directly by the
+  // next /S/ unless the hold buffer holds HOLD_HIGH_WORDS or more. The
+  // buffer's flag reaches the transmitter a few transmit cycles late, so a
+  // longer run is accepted while RUN_WAIT_WORDS or more words wait for the
+  // port. The 24 words below the mark cover that delay, and the words in
+  // the transmit FIFO, which the wait also counts, add to the margin.
+  localparam int DIRECT_RUN      = 7;
+  localparam int HOLD_HIGH_WORDS = 224;
+  localparam int RUN_WAIT_WORDS  = HOLD_HIGH_WORDS - 24;
+
+  int  frames_direct[2] = '{0, 0};
+  int  frames_spaced[2] = '{0, 0};
   int  idle_kept[2] = '{0, 0};
   int  idle_left_out[2] = '{0, 0};
   int  idle_between[2] = '{0, 0};
@@ -580,8 +604,9 @@ package rly_tb_pkg;
   real start_margin_min_ns = 1.0e9;
 
   // Words that have entered the relay for a transmit port and not left it
-  // yet. This bounds the transmit FIFO from above: a transit frame counts
-  // from its first received byte, an add frame by the words taken.
+  // yet. This bounds the words in the transmit FIFO and the hold buffer
+  // from above: a transit frame counts from its first received byte, an
+  // add frame by the words taken, and each until its /T/ has been sent.
   function automatic int tx_backlog_words(int lane);
     int words;
     int bytes;
@@ -747,6 +772,7 @@ package rly_tb_pkg;
     end
     f.done = 1'b1;
     f.wire_ns = wire_ns;
+    f.wire_end_ns = now_ns - port_period_ns / 2.0;
     check_start(f, wire_ns, port);
     if (!f.from_add && ecpri_type(f.body) == 5) owd_out++;
     frames_out[lane]++;
