@@ -199,6 +199,12 @@ module calendula_rly_tb;
   real rise_25g_ns = 0.0;
   real rise_10g_ns = 0.0;
   real rise_rx_ns[2] = '{0.0, 0.0};
+  real rise_tx_ns = 0.0;
+
+  // A slip lengthens the next half period of a port clock once, which moves
+  // its phase against the other clocks.
+  int  rx_slip_ps[2] = '{0, 0};
+  int  tx_slip_ps = 0;
 
   // Half period in whole picoseconds, carrying the rounding error over so
   // that a rate offset in ppm holds on average.
@@ -233,31 +239,41 @@ module calendula_rly_tb;
   end
 
   initial begin
+    int delay_ps;
     wait (clocks_run);
     #($urandom_range(2560, 1) / 1000.0);
     forever begin
-      #(half_ps(rx_period_ps[0], rx_ppm[0], 0) / 1000.0);
+      delay_ps = half_ps(rx_period_ps[0], rx_ppm[0], 0) + rx_slip_ps[0];
+      rx_slip_ps[0] = 0;
+      #(delay_ps / 1000.0);
       rxw_clk = ~rxw_clk;
       if (rxw_clk) rise_rx_ns[0] = $realtime;
     end
   end
 
   initial begin
+    int delay_ps;
     wait (clocks_run);
     #($urandom_range(2560, 1) / 1000.0);
     forever begin
-      #(half_ps(rx_period_ps[1], rx_ppm[1], 1) / 1000.0);
+      delay_ps = half_ps(rx_period_ps[1], rx_ppm[1], 1) + rx_slip_ps[1];
+      rx_slip_ps[1] = 0;
+      #(delay_ps / 1000.0);
       rxe_clk = ~rxe_clk;
       if (rxe_clk) rise_rx_ns[1] = $realtime;
     end
   end
 
   initial begin
+    int delay_ps;
     wait (clocks_run);
     #($urandom_range(2560, 1) / 1000.0);
     forever begin
-      #(half_ps(tx_period_ps, tx_ppm, 2) / 1000.0);
+      delay_ps = half_ps(tx_period_ps, tx_ppm, 2) + tx_slip_ps;
+      tx_slip_ps = 0;
+      #(delay_ps / 1000.0);
       tx_clk = ~tx_clk;
+      if (tx_clk) rise_tx_ns = $realtime;
     end
   end
 
@@ -493,6 +509,7 @@ module calendula_rly_tb;
   localparam int  DRAIN_FRAMES      = 28;
   localparam real DRAIN_FALL_WORDS  = 20.0;
   localparam int  OFFSET_FRAMES     = 260;
+  localparam int  OFFER_CYCLES      = 300;
 
   tb_frame first_add[2];
   bit      reset_light = 1'b0;
@@ -2759,6 +2776,7 @@ module calendula_rly_tb;
       check_counters("hold", 1'b1);
       $display("FIGURE add_frames_sent_directly_after_term %0d", directly);
       hold_sweep();
+      hold_offer();
     endtask
 
     // ========================================================================
@@ -3163,6 +3181,100 @@ module calendula_rly_tb;
     endtask
 
     // ========================================================================
+    // Test: add frame behind a short transit frame
+    // ========================================================================
+
+    function automatic real phase_of(real at_ns, real from_ns, real period_ns);
+      real phase;
+      phase = at_ns - from_ns;
+      return phase - period_ns * $floor(phase / period_ns);
+    endfunction
+
+    // Places the clocks for a stream whose first /S/ is queued on return:
+    // tx_clk rises tx_phase_ns after the receive clock of the port, and the
+    // receive edge that drives the /S/ comes core_phase_ns after a rising
+    // edge of syn_clk_25g. The receive edges move 2 ps a cycle against
+    // syn_clk_25g (3 x 854 ps against 2560 ps), so the edge within 2 ps of
+    // the target is found first and both port clocks then slip by the rest.
+    task automatic align_phases(int port, real tx_phase_ns, real core_phase_ns);
+      real p25;
+      real late;
+      int  rest_ps;
+      p25 = 2.0 * real'(half_25g_ps) / 1000.0;
+      @(posedge tx_clk);
+      late = phase_of(rise_tx_ns, rise_rx_ns[port], port_period_ns) - tx_phase_ns;
+      tx_slip_ps = int'(1000.0 * phase_of(0.0, late, port_period_ns));
+      repeat (4) @(posedge tx_clk);
+      do begin
+        rx_tick(port);
+        rest_ps = int'(1000.0 * (phase_of(rise_rx_ns[port], rise_25g_ns, p25) - core_phase_ns));
+      end while (rest_ps < 0 || rest_ps > 2);
+      rx_slip_ps[port] = 2 - rest_ps;
+      tx_slip_ps = 2 - rest_ps;
+      if (port == 0) @(negedge rxw_clk);
+      else @(negedge rxe_clk);
+    endtask
+
+    // Transit frames on one lane spaced with one idle word after /T/ in
+    // lanes 4 to 7 only, the first /S/ in lane 0, and a 2048-byte add frame
+    // offered a given number of core cycles after the first /S/ is driven.
+    task automatic offer_behind_short(int lane, int lengths[$], int delay_cycles, ref tb_frame transit[$],
+                                      output tb_frame added);
+      tb_frame f;
+      ctrl_inject_t none[$];
+      foreach (lengths[i]) begin
+        f = send_rx_full(lane, iq(nocopy_id(), lengths[i], 0, 0, MAC_OTHER, 8'(i), 1'b0), none, 1'b0, GAP_UPPER_LANES,
+                         i == 0 ? 0 : -1);
+        transit.push_back(f);
+      end
+      offer_late(lane, transit[0], delay_cycles, added);
+    endtask
+
+    // transit frames that left ahead of the add frame, or -1 when one of
+    // them was not seen
+    function automatic int frames_ahead(tb_frame transit[$], tb_frame added);
+      int ahead;
+      ahead = 0;
+      foreach (transit[i]) begin
+        if (transit[i].wire_ns < 0.0 || added.wire_ns < 0.0) return -1;
+        if (transit[i].wire_ns < added.wire_ns) ahead++;
+      end
+      return ahead;
+    endfunction
+
+    // A 1999-byte frame (/T/ in lane 7, then one idle word), an 89-byte
+    // frame right behind it (/T/ in lane 1) and eight frames of 1800 to 2048
+    // bytes on the westbound lane, every port clock at one rate. The
+    // 2048-byte add frame, offered while the first frame arrives, is taken
+    // behind the short one with the transmit FIFO at 11 words, and the hold
+    // buffer takes the eight frames' words meanwhile. Whether the FIFO
+    // allows the add frame behind the first frame depends on the clock
+    // phases, so they are placed where it does not (tx_clk 1.1 ns after
+    // rxe_clk, the first /S/ 80 ps after a syn_clk_25g edge). The eight
+    // frames end with /T/ in lanes 1 to 3, so the hold buffer stays near its
+    // peak while they arrive.
+    task automatic hold_offer();
+      tb_frame transit[$];
+      tb_frame added;
+      int lengths[$];
+      watchdog_ns = $realtime + 30000.0;
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      tx_ppm = 0.0;
+      lengths = '{1999, 89, 2043, 2041, 1962, 2035, 1881, 2042, 1801, 2011};
+      align_phases(1, 1.1, 0.08);
+      offer_behind_short(1, lengths, OFFER_CYCLES, transit, added);
+      drain(20000.0, 1'b0, "hold offer");
+      $display("hold offer: add frame offered %0d core cycles after the first /S/, %0d transit frames left ahead of it",
+               OFFER_CYCLES, frames_ahead(transit, added));
+      if (frames_ahead(transit, added) >= 0 && frames_ahead(transit, added) != 2) begin
+        fail("hold offer: the add frame did not leave right behind the 89-byte transit frame");
+      end
+      check_counters("hold offer", 1'b1);
+      $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit)));
+    endtask
+
+    // ========================================================================
     // Test: add frame at a random moment into relayed traffic
     // ========================================================================
 
@@ -3377,6 +3489,7 @@ module calendula_rly_tb;
         "hold_sweep":  hold_sweep();
         "hold_random": hold_random();
         "hold_drain":  hold_drain();
+        "hold_offer":  hold_offer();
         default: fail($sformatf("no round named %s", name));
       endcase
     endtask
@@ -3427,7 +3540,8 @@ module calendula_rly_tb;
       "reset_seq_read",
       "hold_sweep",
       "hold_random",
-      "hold_drain":   runner.test_round(name);
+      "hold_drain",
+      "hold_offer":   runner.test_round(name);
       "hold_offset":  runner.test_hold_offset();
       default: begin
         fail($sformatf("unknown test %s", name));
