@@ -8,7 +8,7 @@ OPENROAD      ?= openroad -no_init -exit
 RESET_NETLIST ?= $(BUILD)/final.v
 
 PROJECT_CHECKS := utilization-floorplan utilization-final slvt-share clock-tree \
-                  latency switch hold-offset switch-netlist reset-x scan
+                  latency switch hold-offset hold-offers switch-netlist reset-x scan
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 
@@ -84,6 +84,11 @@ check-switch:
 # carries no idle word, log kept in hold_offset/hold_offset.log
 check-hold-offset:
 	$(call run_check,hold-offset,$(PYTHON) scripts/hold_offset.py --out $(CHECKS_BUILD)/hold_offset)
+
+# 180 draws of a 2048-byte add frame offered behind a short transit frame,
+# logs kept in hold_offers/
+check-hold-offers:
+	$(call run_check,hold-offers,$(PYTHON) scripts/hold_offers.py --out $(CHECKS_BUILD)/hold_offers)
 
 # routed switch, test mux and core clock tree at SS and FF, with delays
 # written from final.odb and its SPEFs

@@ -510,6 +510,8 @@ module calendula_rly_tb;
   localparam real DRAIN_FALL_WORDS  = 20.0;
   localparam int  OFFSET_FRAMES     = 260;
   localparam int  OFFER_CYCLES      = 300;
+  localparam int  OFFERS_SEED       = 1000;
+  localparam int  OFFERS_STEPS      = 90;
 
   tb_frame first_add[2];
   bit      reset_light = 1'b0;
@@ -3275,6 +3277,77 @@ module calendula_rly_tb;
     endtask
 
     // ========================================================================
+    // Test: add frames behind short transit frames, random draws
+    // ========================================================================
+
+    // Draws of the hold offer case, one on each lane in every step: a frame
+    // of 1800 to 2048 bytes, one of 64 to 200 bytes and eight of 1800 to
+    // 2048 bytes, spaced with one idle word after /T/ in lanes 4 to 7, and a
+    // 2048-byte add frame offered at a random moment while the first frame
+    // arrives. The clocks take random phases in every step. Each step seeds
+    // its draws from its own number, so that any range of steps (+first_step
+    // and +steps) makes the same draws as a whole run.
+    task automatic test_hold_offers();
+      tb_frame transit[2][$];
+      tb_frame added[2];
+      int lengths[2][$];
+      int delays[2];
+      int first_step;
+      int steps;
+      int ahead;
+      int lost[2];
+      int behind;
+      int draws;
+      first_step = 0;
+      steps = OFFERS_STEPS;
+      void'($value$plusargs("first_step=%d", first_step));
+      void'($value$plusargs("steps=%d", steps));
+      watchdog_ns = real'(steps) * 15000.0 + 20000.0;
+      bring_up(1'b0);
+      std_config();
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      tx_ppm = 0.0;
+      lost = '{0, 0};
+      behind = 0;
+      draws = 0;
+
+      for (int step = first_step; step < first_step + steps; step++) begin
+        void'($urandom(OFFERS_SEED + step));
+        for (int lane = 0; lane < 2; lane++) begin
+          lengths[lane].delete();
+          lengths[lane].push_back($urandom_range(2048, 1800));
+          lengths[lane].push_back($urandom_range(200, 64));
+          for (int i = 0; i < 8; i++) lengths[lane].push_back($urandom_range(2048, 1800));
+          delays[lane] = $urandom_range(3 * (lengths[lane][0] + 8) / 8, 0);
+          transit[lane].delete();
+        end
+        rx_slip_ps[0] = $urandom_range(2559, 0);
+        align_phases(1, real'($urandom_range(2559, 0)) / 1000.0, real'($urandom_range(853, 0)) / 1000.0);
+        fork
+          offer_behind_short(0, lengths[0], delays[0], transit[0], added[0]);
+          offer_behind_short(1, lengths[1], delays[1], transit[1], added[1]);
+        join
+        drain(20000.0, 1'b0, $sformatf("hold offers, step %0d", step));
+
+        for (int lane = 0; lane < 2; lane++) begin
+          draws++;
+          ahead = frames_ahead(transit[lane], added[lane]);
+          if (ahead == 2) behind++;
+          foreach (transit[lane][i]) if (!transit[lane][i].done) lost[lane]++;
+          $display("hold offers: step %0d, lane %0d, frames of %0d and %0d bytes ahead of eight, add frame offered at %0d core cycles, %0d transit frames ahead of it",
+                   step, lane, lengths[lane][0], lengths[lane][1], delays[lane], ahead);
+        end
+      end
+      check_counters("hold offers", 1'b1);
+      $display("FIGURE hold_offer_draws %0d", draws);
+      $display("FIGURE add_frames_behind_short %0d", behind);
+      $display("FIGURE transit_frames_lost_txe %0d", lost[0]);
+      $display("FIGURE transit_frames_lost_txw %0d", lost[1]);
+      if (behind == 0) fail("hold offers: no add frame left right behind a short transit frame");
+    endtask
+
+    // ========================================================================
     // Test: add frame at a random moment into relayed traffic
     // ========================================================================
 
@@ -3543,6 +3616,7 @@ module calendula_rly_tb;
       "hold_drain",
       "hold_offer":   runner.test_round(name);
       "hold_offset":  runner.test_hold_offset();
+      "hold_offers":  runner.test_hold_offers();
       default: begin
         fail($sformatf("unknown test %s", name));
         clocks_run = 1'b1;
