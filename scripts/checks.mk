@@ -80,8 +80,8 @@ check-latency:
 check-switch:
 	$(call run_check,switch,$(PYTHON) scripts/switch_sim.py --out $(CHECKS_BUILD)/switch)
 
-# testbench run with the receive clocks 200 ppm fast on transit that
-# carries no idle word, log kept in hold_offset/hold_offset.log
+# testbench runs with the receive clocks 200 ppm fast on back-to-back
+# transit behind an add frame, logs kept in hold_offset/
 check-hold-offset:
 	$(call run_check,hold-offset,$(PYTHON) scripts/hold_offset.py --out $(CHECKS_BUILD)/hold_offset)
 

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# hold_offset.py : transit at a 200 ppm offset without idle words
+# hold_offset.py : transit at a 200 ppm offset behind an add frame
 # ============================================================================
 
 import argparse
 import re
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -13,9 +14,19 @@ import sim_models  # noqa: E402
 from sim_models import ROOT, fail  # noqa: E402
 
 BUILD_SECONDS = 900
-RUN_SECONDS = 300
+RUN_SECONDS = 600
 PERIOD_NS = 0.85334
 LANES = ("txe", "txw")
+
+# 400 back-to-back 2048-byte frames on both lanes, each case a bench run:
+# the add frame taken on the idle lane, offered 0, 100, 400 and 1000 core
+# cycles after the first /S/, and the stream as the relay sends it
+CASES = {
+    "idle": [],
+    "offer_0_100": ["+offer_e=0", "+offer_w=100"],
+    "offer_400_1000": ["+offer_e=400", "+offer_w=1000"],
+    "relay": ["+spacing=relay"],
+}
 
 
 def build(out):
@@ -24,9 +35,10 @@ def build(out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Transit at a 200 ppm offset behind an add frame")
     parser.add_argument("--out", default=str(ROOT / "build/scripts/hold_offset"))
     parser.add_argument("--bench", help="a testbench binary already built from this checkout")
+    parser.add_argument("--jobs", type=int, default=4, help="bench runs at once, one case each")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -36,39 +48,49 @@ def main():
         fail(f"no testbench binary at {binary}")
 
     # ---------------------------------------------------------------- run
-    plusargs = ["+test=hold_offset", f"+period_ns={PERIOD_NS}"]
-    log = out / "hold_offset.log"
-    code, text, last = sim_models.run_bench(binary, plusargs, log, RUN_SECONDS)
-    lost = {lane: re.findall(rf"^FIGURE transit_frames_lost_{lane} (\d+)$", text, re.M) for lane in LANES}
-    first_loss = re.findall(r"^FIGURE transit_first_loss_us (\S+)$", text, re.M)
-    errors = re.findall(r"^ERROR .*$", text, re.M)
-    for line in errors[:10]:
-        print(line)
+    runs = [(name, ["+test=hold_offset", f"+period_ns={PERIOD_NS}", *extra], out / f"hold_offset_{name}.log")
+            for name, extra in CASES.items()]
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = list(pool.map(lambda run: sim_models.run_bench(binary, run[1], run[2], RUN_SECONDS), runs))
 
     # ---------------------------------------------------------------- verdict
     problems = []
-    if any(len(found) != 1 for found in lost.values()):
-        problems.append("lost-frame figures missing or repeated")
-        figures = "no figures"
-    else:
-        counts = {lane: int(found[0]) for lane, found in lost.items()}
-        figures = ", ".join(f"{counts[lane]} transit frames lost or changed on {lane}" for lane in LANES)
-        if first_loss:
-            figures += f", first at {first_loss[0]} us into the stream"
-        if any(counts.values()):
-            problems.append(figures)
-    if code != 0:
-        problems.append(f"simulator exit code {code}")
-    if last not in ("BENCH PASS", "BENCH FAIL"):
-        problems.append(f"no verdict, last line '{last}'")
-    elif last != "BENCH PASS" or errors:
-        problems.append(f"{last} with {len(errors)} errors (log {log})")
+    lost = {lane: 0 for lane in LANES}
+    first_loss = []
+    for (name, _, log), (code, text, _) in zip(runs, results):
+        errors = re.findall(r"^ERROR .*$", text, re.M)
+        for line in errors[:5]:
+            print(f"{name}: {line}")
+        verdicts = re.findall(r"^BENCH (PASS|FAIL)$", text, re.M)
+        counts = {lane: re.findall(rf"^FIGURE transit_frames_lost_{lane} (\d+)$", text, re.M) for lane in LANES}
+        loss = re.findall(r"^FIGURE transit_first_loss_us (\S+)$", text, re.M)
+        if any(len(found) != 1 for found in counts.values()):
+            problems.append(f"{name}: lost-frame figures missing or repeated")
+        else:
+            for lane in LANES:
+                lost[lane] += int(counts[lane][0])
+            print(f"{name}: " + ", ".join(f"{counts[lane][0]} lost on {lane}" for lane in LANES)
+                  + (f", first at {loss[0]} us" if loss else ""))
+        first_loss += [float(value) for value in loss]
+        if code != 0:
+            problems.append(f"{name}: simulator exit code {code}")
+        if len(verdicts) != 1:
+            problems.append(f"{name}: no verdict (log {log})")
+        elif verdicts[0] != "PASS" or errors:
+            problems.append(f"{name}: BENCH {verdicts[0]} with {len(errors)} errors (log {log})")
+
+    figures = ", ".join(f"{lost[lane]} transit frames lost or changed on {lane}" for lane in LANES)
+    if first_loss:
+        figures += f", first at {min(first_loss):.1f} us into a stream"
+    figures += f" over {len(runs)} cases"
+    if any(lost.values()):
+        problems.append(figures)
     for lane in LANES:
-        print(f"FIGURE transit_frames_lost_{lane} {lost[lane][0] if len(lost[lane]) == 1 else None}")
-    print(f"FIGURE transit_first_loss_us {first_loss[0] if first_loss else None}")
+        print(f"FIGURE transit_frames_lost_{lane} {lost[lane]}")
+    print(f"FIGURE transit_first_loss_us {f'{min(first_loss):.1f}' if first_loss else None}")
     if problems:
-        fail("receive clocks 200 ppm fast on a stream without idle words: " + "; ".join(problems))
-    print(f"PASS receive clocks 200 ppm fast on a stream without idle words: {figures}")
+        fail("receive clocks 200 ppm fast on back-to-back 2048-byte transit: " + "; ".join(problems))
+    print(f"PASS receive clocks 200 ppm fast on back-to-back 2048-byte transit: {figures}")
     return 0
 
 

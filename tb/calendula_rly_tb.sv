@@ -497,9 +497,9 @@ module calendula_rly_tb;
     core_rst_n = reset_level[K_CORE];
   end
 
-  // Merge tests under saturated transit. The offset test sends 260 frames,
-  // which take 172 us. At 200 ppm its hold buffer gains a word every 12.8 us,
-  // so a buffer that starts within 13 words of full overflows in that time.
+  // Merge tests under saturated transit. The offset test sends 400 frames,
+  // which take 265 us. At 200 ppm a stream without idle words adds a word to
+  // the hold buffer every 12.8 us, 20 words over the stream.
   localparam int  SWEEP_FIRST       = 6;
   localparam int  SWEEP_STEPS       = 8;
   localparam int  SWEEP_FRAMES      = 3;
@@ -508,7 +508,7 @@ module calendula_rly_tb;
   localparam int  RANDOM_FRAMES     = 30;
   localparam int  DRAIN_FRAMES      = 28;
   localparam real DRAIN_FALL_WORDS  = 20.0;
-  localparam int  OFFSET_FRAMES     = 260;
+  localparam int  OFFSET_FRAMES     = 400;
   localparam int  OFFER_CYCLES      = 300;
   localparam int  OFFERS_SEED       = 1000;
   localparam int  OFFERS_STEPS      = 90;
@@ -3490,31 +3490,53 @@ module calendula_rly_tb;
     // Test: receive clocks 200 ppm fast on a stream without idle words
     // ========================================================================
 
-    // A 2048-byte add frame on an idle lane, then back-to-back transit on
-    // both lanes. The figures give the transit frames lost or changed on
-    // each lane, and the time from the first /S/ received to the /S/ of
-    // the first frame lost.
+    // Back-to-back 2048-byte transit on both lanes, behind a 2048-byte add
+    // frame taken on the idle lane just before the stream, or with the add
+    // frame offered a number of core cycles after a lane's first /S/ is
+    // driven (+offer_e and +offer_w). +spacing=relay sends the transit as
+    // the relay does, with one idle word after every eighth frame. The
+    // figures give the transit frames lost or changed on each lane, and the
+    // time from the first /S/ received to the /S/ of the first frame lost.
     task automatic test_hold_offset();
       tb_frame f;
       tb_frame added[2];
       tb_frame transit[2][$];
+      int offer[2];
+      int spacing;
+      string stream;
       int lost[2];
       real first_lost_us;
-      watchdog_ns = OFFSET_FRAMES * 258.0 * 2.56 + 30000.0;
+      watchdog_ns = OFFSET_FRAMES * 258.0 * 2.56 + 40000.0;
+      offer = '{-1, -1};
+      void'($value$plusargs("offer_e=%d", offer[0]));
+      void'($value$plusargs("offer_w=%d", offer[1]));
+      spacing = GAP_NONE;
+      stream = "without idle words";
+      if ($test$plusargs("spacing=relay")) begin
+        spacing = GAP_RELAY;
+        stream = "with an idle word after every eighth frame";
+      end
       bring_up(1'b0);
       std_config();
       rx_ppm[0] = -199.96;
       rx_ppm[1] = -199.96;
 
-      for (int lane = 0; lane < 2; lane++) added[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
-      wait_start(added[0], 200);
-      wait_start(added[1], 200);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (offer[lane] < 0) added[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (offer[lane] < 0) wait_start(added[lane], 200);
+      end
       for (int port = 0; port < 2; port++) begin
         for (int i = 0; i < OFFSET_FRAMES; i++) begin
-          f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
+          f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), spacing);
           transit[port].push_back(f);
         end
       end
+      fork
+        if (offer[0] >= 0) offer_late(0, transit[0][0], offer[0], added[0]);
+        if (offer[1] >= 0) offer_late(1, transit[1][0], offer[1], added[1]);
+      join
       drain(OFFSET_FRAMES * 258.0 * port_period_ns + 20000.0, 1'b0, "hold offset");
       check_counters("hold offset", 1'b1);
 
@@ -3529,6 +3551,10 @@ module calendula_rly_tb;
           at_us = (transit[lane][i].start_ns - transit[lane][0].start_ns) / 1000.0;
           if (first_lost_us < 0.0 || at_us < first_lost_us) first_lost_us = at_us;
         end
+        $display("hold offset: %s, %0d frames %s, add frame %s, %0d transit frames ahead of it",
+                 lane == 0 ? "txe" : "txw", OFFSET_FRAMES, stream,
+                 offer[lane] < 0 ? "taken on the idle lane" : $sformatf("offered %0d core cycles after the first /S/", offer[lane]),
+                 frames_ahead(transit[lane], added[lane]));
       end
       $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit[0]) > delay_peak(transit[1])
                                                          ? delay_peak(transit[0]) : delay_peak(transit[1])));
