@@ -512,6 +512,27 @@ module calendula_rly_tb;
   localparam int  OFFER_CYCLES      = 300;
   localparam int  OFFERS_SEED       = 1000;
   localparam int  OFFERS_STEPS      = 90;
+  localparam int  HOLD_WORDS        = 256;
+  localparam int  GUARD_FRAMES      = 24;
+  localparam real GUARD_PPM         = 10000.0;
+
+  // The hold guard round bounds the words that the relay holds for a lane
+  // by the words other than idle seen on its ring ports.
+  longint  rx_busy_words[2] = '{0, 0};
+  longint  tx_busy_words[2] = '{0, 0};
+  longint  guard_rx_from[2];
+  longint  guard_tx_from[2];
+  real     guard_full_ns[2];
+  tb_frame guard_add[2];
+  bit      guard_watch = 1'b0;
+
+  always @(posedge rxw_clk) if (rxw_ctrl != 8'hFF) rx_busy_words[0]++;
+  always @(posedge rxe_clk) if (rxe_ctrl != 8'hFF) rx_busy_words[1]++;
+
+  always @(negedge tx_clk) begin
+    if (txe_ctrl != 8'hFF) tx_busy_words[0]++;
+    if (txw_ctrl != 8'hFF) tx_busy_words[1]++;
+  end
 
   tb_frame first_add[2];
   bit      reset_light = 1'b0;
@@ -1932,6 +1953,7 @@ module calendula_rly_tb;
       check_counters("errors", 1'b1);
       $display("FIGURE rx_bad_frames %0d", counts[C_RX_BAD_W] + counts[C_RX_BAD_E]);
       hold_random();
+      hold_guard();
     endtask
 
     // ========================================================================
@@ -3564,6 +3586,115 @@ module calendula_rly_tb;
     endtask
 
     // ========================================================================
+    // Test: hold buffer overflow from receive clocks far out of rating
+    // ========================================================================
+
+    // Transit words received for a lane, less those sent after its add
+    // frame, bound the hold buffer's words from above. The count takes in
+    // the start and terminate words on both ports, so the bound is taken
+    // as reached four words short of the buffer's size. It also takes in
+    // the words in the transmit FIFO, up to 64, so it is reached early.
+    // From then on, the transit frames whose words may still reach the
+    // merge may lose words.
+    task automatic watch_hold_full();
+      longint held;
+      while (guard_watch) begin
+        @(posedge tx_clk);
+        for (int lane = 0; lane < 2; lane++) begin
+          if (guard_tx_from[lane] < 0 && guard_add[lane].done) guard_tx_from[lane] = tx_busy_words[lane];
+          if (guard_full_ns[lane] >= 0.0) continue;
+          held = rx_busy_words[lane] - guard_rx_from[lane];
+          if (guard_tx_from[lane] >= 0) held -= tx_busy_words[lane] - guard_tx_from[lane];
+          if (held < HOLD_WORDS - 4) continue;
+          now_ns = $realtime;
+          guard_full_ns[lane] = now_ns;
+          foreach (transit_q[lane][i]) begin
+            if (transit_q[lane][i].ended && transit_q[lane][i].end_ns + merge_margin_ns() < now_ns) continue;
+            transit_q[lane][i].may_lose = 1'b1;
+            transit_q[lane][i].may_lose_words = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    // A 2048-byte add frame on each idle lane, then back-to-back 2048-byte
+    // transit without idle words from receive clocks 10000 ppm fast, 50
+    // times the rating, so that the hold buffers overflow within the
+    // stream. Once a buffer can be full, a transit frame may leave in
+    // error with words left out, or be lost. Every other frame leaves
+    // intact. A frame with other bytes fails under either FCS, and at
+    // least one frame a lane must leave in error.
+    task automatic hold_guard();
+      tb_frame f;
+      tb_frame transit[2][$];
+      real limit_ns;
+      int ahead;
+      int intact;
+      int in_error;
+      int left_out;
+      int lost;
+      watchdog_ns = $realtime + GUARD_FRAMES * 258.0 * 2.56 + 20000.0;
+      rx_ppm[0] = -GUARD_PPM;
+      rx_ppm[1] = -GUARD_PPM;
+      tx_ppm = 0.0;
+
+      for (int lane = 0; lane < 2; lane++) begin
+        guard_rx_from[lane] = rx_busy_words[lane];
+        guard_tx_from[lane] = -1;
+        guard_full_ns[lane] = -1.0;
+        guard_add[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
+      end
+      wait_start(guard_add[0], 200);
+      wait_start(guard_add[1], 200);
+      for (int port = 0; port < 2; port++) begin
+        for (int i = 0; i < GUARD_FRAMES; i++) begin
+          f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
+          transit[port].push_back(f);
+        end
+      end
+      guard_watch = 1'b1;
+      fork
+        watch_hold_full();
+      join_none
+
+      // The drain waits for no frame that may be lost, so every frame is
+      // first given the time to leave.
+      limit_ns = $realtime + GUARD_FRAMES * 258.0 * port_period_ns + 10000.0;
+      while ((streams_busy() || transit_q[0].size() > 0 || transit_q[1].size() > 0) && $realtime < limit_ns) begin
+        @(posedge cfg_clk);
+      end
+      guard_watch = 1'b0;
+      drain(10000.0, 1'b0, "hold guard");
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      check_counters("hold guard", 1'b1);
+
+      // a frame in error has its words lost counted, and one never seen is not done
+      for (int lane = 0; lane < 2; lane++) begin
+        ahead = 0;
+        intact = 0;
+        in_error = 0;
+        left_out = 0;
+        lost = 0;
+        foreach (transit[lane][i]) begin
+          f = transit[lane][i];
+          if (!f.may_lose_words) ahead++;
+          else if (!f.done) lost++;
+          else if (f.words_lost < 0) intact++;
+          else begin
+            in_error++;
+            left_out += f.words_lost;
+          end
+        end
+        $display("hold guard: lane %0d, buffer full at the earliest %0.1f us after the first /S/, %0d frames ahead of that, then %0d intact, %0d in error with %0d words left out, %0d lost",
+                 lane, guard_full_ns[lane] < 0.0 ? -1.0 : (guard_full_ns[lane] - transit[lane][0].start_ns) / 1000.0,
+                 ahead, intact, in_error, left_out, lost);
+        $display("FIGURE transit_frames_in_error_%s %0d", lane == 0 ? "txe" : "txw", in_error);
+        if (in_error == 0) fail($sformatf("hold guard: no transit frame left lane %0d in error, so its hold buffer never overflowed", lane));
+      end
+    endtask
+
+    // ========================================================================
     // Test: one round of a run alone, after bring-up
     // ========================================================================
 
@@ -3589,6 +3720,7 @@ module calendula_rly_tb;
         "hold_random": hold_random();
         "hold_drain":  hold_drain();
         "hold_offer":  hold_offer();
+        "hold_guard":  hold_guard();
         default: fail($sformatf("no round named %s", name));
       endcase
     endtask
@@ -3640,7 +3772,8 @@ module calendula_rly_tb;
       "hold_sweep",
       "hold_random",
       "hold_drain",
-      "hold_offer":   runner.test_round(name);
+      "hold_offer",
+      "hold_guard":   runner.test_round(name);
       "hold_offset":  runner.test_hold_offset();
       "hold_offers":  runner.test_hold_offers();
       default: begin

@@ -86,6 +86,8 @@ package rly_tb_pkg;
     bytes_t dont_care;
     bit     err;
     bit     may_lose;
+    bit     may_lose_words;
+    int     words_lost;
     bit     may_trunc;
     int     trunc_limit;
     bit     abort_form;
@@ -126,6 +128,8 @@ package rly_tb_pkg;
       has_alt = 1'b0;
       err = 1'b0;
       may_lose = 1'b0;
+      may_lose_words = 1'b0;
+      words_lost = -1;
       may_trunc = 1'b0;
       trunc_limit = 0;
       abort_form = 1'b0;
@@ -506,15 +510,68 @@ package rly_tb_pkg;
     return 1'b1;
   endfunction
 
+  // A transit word that finds the hold buffer full is discarded, and the
+  // frame that lost it leaves with the inverted FCS. What leaves is the
+  // expected frame's words in order, one or more left out, with the
+  // inverted FCS over its last four bytes. A frame whose last word was
+  // discarded runs on into the next frame on the lane, which is accepted
+  // when run_on is set. Returns the count of later frames taken in this
+  // way, or -1 when the bytes fit no such reading.
+  function automatic int words_kept(ref bytes_t got, input bytes_t first, input bytes_t first_mask, input int lane,
+                                    input int at, input bit run_on, output int left_out);
+    bytes_t want;
+    bytes_t mask;
+    int p;
+    int p_frame;
+    int words;
+    int size;
+    int b;
+    bit same;
+    left_out = 0;
+    want = first;
+    mask = first_mask;
+    p = 0;
+    for (int joined = 0; joined < 12; joined++) begin
+      p_frame = p;
+      words = (want.size() + 4 + 7) / 8;
+      for (int k = 0; k < words; k++) begin
+        size = k == words - 1 ? want.size() + 4 - 8 * k : 8;
+
+        // bytes under the inverted FCS, and received FCS bytes, are not compared
+        same = k == words - 1 ? p + size == got.size() : p + size < got.size();
+        for (int i = 0; i < size && same; i++) begin
+          b = 8 * k + i;
+          if (p + i >= got.size() - 4 || b >= want.size()) continue;
+          if (mask.size() > b && mask[b] != 0) continue;
+          same = got[p + i] == want[b];
+        end
+
+        if (same && k == words - 1) return left_out > 0 ? joined : -1;
+        if (same) p += size;
+        else left_out++;
+      end
+
+      // the last word was left out: on into the next frame, once this one gave words
+      if (!run_on || p == p_frame || at < 0 || at + joined + 1 >= transit_q[lane].size()) return -1;
+      if (!transit_q[lane][at + joined + 1].may_lose_words) return -1;
+      want = transit_q[lane][at + joined + 1].body;
+      mask = transit_q[lane][at + joined + 1].dont_care;
+    end
+    return -1;
+  endfunction
+
   // Compares one transmitted frame with one expected record, with the
   // lane's sequence table applied. Returns 1 on a match and then commits
   // the table update.
-  function automatic bit try_match(tb_frame f, ref bytes_t got, input int lane);
+  function automatic bit try_match(tb_frame f, ref bytes_t got, input int lane, input bit run_on = 1'b1);
     bytes_t want;
     bytes_t out_body;
     int n;
     int index;
     int result;
+    int joined;
+    int left_out;
+    int at;
     bit ok;
     bit pass;
     n = got.size();
@@ -539,6 +596,19 @@ package rly_tb_pkg;
         same = (n - 4 < want.size() ? n - 4 : want.size()) - 12;
         if (same < 0) same = 0;
         ok = same_masked(out_body, want, f.dont_care, same) && fcs_inverted(got);
+      end
+
+      // words lost to a full hold buffer; the frames run into it never leave
+      joined = -1;
+      if (!ok && f.may_lose_words && fcs_inverted(got)) begin
+        at = -1;
+        foreach (transit_q[lane][i]) if (transit_q[lane][i] == f) at = i;
+        joined = words_kept(got, want, f.dont_care, lane, at, run_on, left_out);
+        ok = joined >= 0;
+      end
+      if (ok && joined >= 0) begin
+        repeat (joined) transit_q[lane].delete(at + 1);
+        f.words_lost = left_out;
       end
 
       if (ok) begin
@@ -568,15 +638,19 @@ package rly_tb_pkg;
   endfunction
 
   // Finds a match at the head of a lane's transit (which 0) or add (which 1)
-  // queue, skipping records that may be lost.
+  // queue, skipping records that may be lost. Frames that share their first
+  // words can read as one frame run into the next, so that reading of a
+  // frame that lost words is taken only when no record matches alone.
   function automatic int find_in(int which, int lane, ref bytes_t got);
     tb_frame f;
     int n;
     n = which == 0 ? transit_q[lane].size() : add_q[lane].size();
-    for (int i = 0; i < n; i++) begin
-      f = which == 0 ? transit_q[lane][i] : add_q[lane][i];
-      if (try_match(f, got, lane)) return i;
-      if (!f.may_lose) return -1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < n; i++) begin
+        f = which == 0 ? transit_q[lane][i] : add_q[lane][i];
+        if (try_match(f, got, lane, pass == 1)) return i;
+        if (!f.may_lose) break;
+      end
     end
     return -1;
   endfunction
