@@ -22,7 +22,8 @@ LANES = ("txe", "txw")
 
 def build(out):
     rtl, bench, top, include = sim_models.design_files()
-    return sim_models.verilator_build(out, top, "bench_sim", rtl, bench, include, timeout=BUILD_SECONDS)
+    return sim_models.verilator_build(out, top, "bench_sim", rtl, bench + [str(sim_models.HOLD_PROBE)], include,
+                                      timeout=BUILD_SECONDS)
 
 
 def figure(name, text):
@@ -32,7 +33,8 @@ def figure(name, text):
 def main():
     parser = argparse.ArgumentParser(description="Hold buffer against add frames offered behind short transit frames")
     parser.add_argument("--out", default=str(ROOT / "build/scripts/hold_offers"))
-    parser.add_argument("--bench", help="a testbench binary already built from this checkout")
+    parser.add_argument("--bench", help="a testbench binary already built from this checkout with "
+                                        "tests/hold_probe.sv among its sources, as this script builds it")
     parser.add_argument("--jobs", type=int, default=4, help="bench runs at once, each on its share of the steps")
     args = parser.parse_args()
 
@@ -58,6 +60,7 @@ def main():
     # ---------------------------------------------------------------- verdict
     problems = []
     lost = {lane: 0 for lane in LANES}
+    peaks = {"e": 0, "w": 0}
     draws = 0
     behind = 0
     for (plusargs, log), (code, text, _) in zip(runs, results):
@@ -75,6 +78,11 @@ def main():
                 lost[lane] += counts[lane][0]
             draws += run_draws[0]
             behind += run_behind[0]
+        for side, found in sim_models.hold_peaks(text).items():
+            if len(found) != 1:
+                problems.append(f"hold buffer peak of egress {side} missing or repeated in {log}")
+            else:
+                peaks[side] = max(peaks[side], found[0])
         if code != 0:
             problems.append(f"simulator exit code {code} ({log})")
         if len(verdicts) != 1:
@@ -84,8 +92,12 @@ def main():
 
     figures = ", ".join(f"{lost[lane]} transit frames lost or changed on {lane}" for lane in LANES)
     figures += f", {behind} of {draws} add frames right behind the short frame"
+    figures += f", hold buffer peaks {peaks['e']} and {peaks['w']} words"
     if any(lost.values()):
         problems.append(figures)
+    for side, peak in peaks.items():
+        if peak > sim_models.HOLD_WORDS:
+            problems.append(f"hold buffer of egress {side} at {peak} words, over its {sim_models.HOLD_WORDS}")
     if draws != 2 * STEPS:
         problems.append(f"{draws} draws made, {2 * STEPS} planned")
     if behind == 0:
@@ -94,6 +106,8 @@ def main():
         print(f"FIGURE transit_frames_lost_{lane} {lost[lane]}")
     print(f"FIGURE hold_offer_draws {draws}")
     print(f"FIGURE add_frames_behind_short {behind}")
+    for side, peak in peaks.items():
+        print(f"FIGURE hold_peak_words_{side} {peak}")
     if problems:
         fail("add frames offered behind short transit frames: " + "; ".join(problems))
     print(f"PASS add frames offered behind short transit frames: {figures}")

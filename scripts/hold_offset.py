@@ -31,13 +31,15 @@ CASES = {
 
 def build(out):
     rtl, bench, top, include = sim_models.design_files()
-    return sim_models.verilator_build(out, top, "bench_sim", rtl, bench, include, timeout=BUILD_SECONDS)
+    return sim_models.verilator_build(out, top, "bench_sim", rtl, bench + [str(sim_models.HOLD_PROBE)], include,
+                                      timeout=BUILD_SECONDS)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Transit at a 200 ppm offset behind an add frame")
     parser.add_argument("--out", default=str(ROOT / "build/scripts/hold_offset"))
-    parser.add_argument("--bench", help="a testbench binary already built from this checkout")
+    parser.add_argument("--bench", help="a testbench binary already built from this checkout with "
+                                        "tests/hold_probe.sv among its sources, as this script builds it")
     parser.add_argument("--jobs", type=int, default=4, help="bench runs at once, one case each")
     args = parser.parse_args()
 
@@ -56,6 +58,7 @@ def main():
     # ---------------------------------------------------------------- verdict
     problems = []
     lost = {lane: 0 for lane in LANES}
+    peaks = {"e": 0, "w": 0}
     first_loss = []
     for (name, _, log), (code, text, _) in zip(runs, results):
         errors = re.findall(r"^ERROR .*$", text, re.M)
@@ -64,13 +67,21 @@ def main():
         verdicts = re.findall(r"^BENCH (PASS|FAIL)$", text, re.M)
         counts = {lane: re.findall(rf"^FIGURE transit_frames_lost_{lane} (\d+)$", text, re.M) for lane in LANES}
         loss = re.findall(r"^FIGURE transit_first_loss_us (\S+)$", text, re.M)
+        case_peaks = sim_models.hold_peaks(text)
+        for side, found in case_peaks.items():
+            if len(found) != 1:
+                problems.append(f"{name}: hold buffer peak of egress {side} missing or repeated")
+            else:
+                peaks[side] = max(peaks[side], found[0])
         if any(len(found) != 1 for found in counts.values()):
             problems.append(f"{name}: lost-frame figures missing or repeated")
         else:
             for lane in LANES:
                 lost[lane] += int(counts[lane][0])
             print(f"{name}: " + ", ".join(f"{counts[lane][0]} lost on {lane}" for lane in LANES)
-                  + (f", first at {loss[0]} us" if loss else ""))
+                  + (f", first at {loss[0]} us" if loss else "")
+                  + ", hold buffer peaks "
+                  + " and ".join(str(found[0]) if len(found) == 1 else "missing" for found in case_peaks.values()))
         first_loss += [float(value) for value in loss]
         if code != 0:
             problems.append(f"{name}: simulator exit code {code}")
@@ -82,12 +93,17 @@ def main():
     figures = ", ".join(f"{lost[lane]} transit frames lost or changed on {lane}" for lane in LANES)
     if first_loss:
         figures += f", first at {min(first_loss):.1f} us into a stream"
-    figures += f" over {len(runs)} cases"
+    figures += f" over {len(runs)} cases, hold buffer peaks {peaks['e']} and {peaks['w']} words"
     if any(lost.values()):
         problems.append(figures)
+    for side, peak in peaks.items():
+        if peak > sim_models.HOLD_WORDS:
+            problems.append(f"hold buffer of egress {side} at {peak} words, over its {sim_models.HOLD_WORDS}")
     for lane in LANES:
         print(f"FIGURE transit_frames_lost_{lane} {lost[lane]}")
     print(f"FIGURE transit_first_loss_us {f'{min(first_loss):.1f}' if first_loss else None}")
+    for side, peak in peaks.items():
+        print(f"FIGURE hold_peak_words_{side} {peak}")
     if problems:
         fail("receive clocks 200 ppm fast on back-to-back 2048-byte transit: " + "; ".join(problems))
     print(f"PASS receive clocks 200 ppm fast on back-to-back 2048-byte transit: {figures}")

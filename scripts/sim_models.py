@@ -145,6 +145,19 @@ def design_files():
     return files, bench_files, "calendula_rly_tb", []
 
 
+# ---------------------------------------------------------------- hold buffer probe
+# The hold checks bind tests/hold_probe.sv into both egress merges, which
+# then print the highest hold buffer count of each at the end of the run.
+# The sign-off bench is built without it.
+HOLD_PROBE = ROOT / "tests/hold_probe.sv"
+HOLD_WORDS = 256
+
+
+def hold_peaks(text):
+    return {side: [int(value) for value in re.findall(rf"^FIGURE hold_peak_words_{side} (\d+)$", text, re.M)]
+            for side in ("e", "w")}
+
+
 # A tool that runs past its time is stopped with every process it started.
 def run_tool(command, log=None, timeout=600, cwd=ROOT):
     handle = open(log, "w") if log else subprocess.PIPE
