@@ -199,6 +199,12 @@ module calendula_rly_tb;
   real rise_25g_ns = 0.0;
   real rise_10g_ns = 0.0;
   real rise_rx_ns[2] = '{0.0, 0.0};
+  real rise_tx_ns = 0.0;
+
+  // A slip lengthens the next half period of a port clock once, which moves
+  // its phase against the other clocks.
+  int  rx_slip_ps[2] = '{0, 0};
+  int  tx_slip_ps = 0;
 
   // Half period in whole picoseconds, carrying the rounding error over so
   // that a rate offset in ppm holds on average.
@@ -233,31 +239,41 @@ module calendula_rly_tb;
   end
 
   initial begin
+    int delay_ps;
     wait (clocks_run);
     #($urandom_range(2560, 1) / 1000.0);
     forever begin
-      #(half_ps(rx_period_ps[0], rx_ppm[0], 0) / 1000.0);
+      delay_ps = half_ps(rx_period_ps[0], rx_ppm[0], 0) + rx_slip_ps[0];
+      rx_slip_ps[0] = 0;
+      #(delay_ps / 1000.0);
       rxw_clk = ~rxw_clk;
       if (rxw_clk) rise_rx_ns[0] = $realtime;
     end
   end
 
   initial begin
+    int delay_ps;
     wait (clocks_run);
     #($urandom_range(2560, 1) / 1000.0);
     forever begin
-      #(half_ps(rx_period_ps[1], rx_ppm[1], 1) / 1000.0);
+      delay_ps = half_ps(rx_period_ps[1], rx_ppm[1], 1) + rx_slip_ps[1];
+      rx_slip_ps[1] = 0;
+      #(delay_ps / 1000.0);
       rxe_clk = ~rxe_clk;
       if (rxe_clk) rise_rx_ns[1] = $realtime;
     end
   end
 
   initial begin
+    int delay_ps;
     wait (clocks_run);
     #($urandom_range(2560, 1) / 1000.0);
     forever begin
-      #(half_ps(tx_period_ps, tx_ppm, 2) / 1000.0);
+      delay_ps = half_ps(tx_period_ps, tx_ppm, 2) + tx_slip_ps;
+      tx_slip_ps = 0;
+      #(delay_ps / 1000.0);
       tx_clk = ~tx_clk;
+      if (tx_clk) rise_tx_ns = $realtime;
     end
   end
 
@@ -481,9 +497,9 @@ module calendula_rly_tb;
     core_rst_n = reset_level[K_CORE];
   end
 
-  // Merge tests under saturated transit. The offset test sends 260 frames,
-  // which take 172 us. At 200 ppm its hold buffer gains a word every 12.8 us,
-  // so a buffer that starts within 13 words of full overflows in that time.
+  // Merge tests under saturated transit. The offset test sends 400 frames,
+  // which take 265 us. At 200 ppm a stream without idle words adds a word to
+  // the hold buffer every 12.8 us, 20 words over the stream.
   localparam int  SWEEP_FIRST       = 6;
   localparam int  SWEEP_STEPS       = 8;
   localparam int  SWEEP_FRAMES      = 3;
@@ -492,7 +508,31 @@ module calendula_rly_tb;
   localparam int  RANDOM_FRAMES     = 30;
   localparam int  DRAIN_FRAMES      = 28;
   localparam real DRAIN_FALL_WORDS  = 20.0;
-  localparam int  OFFSET_FRAMES     = 260;
+  localparam int  OFFSET_FRAMES     = 400;
+  localparam int  OFFER_CYCLES      = 300;
+  localparam int  OFFERS_SEED       = 1000;
+  localparam int  OFFERS_STEPS      = 90;
+  localparam int  HOLD_WORDS        = 256;
+  localparam int  GUARD_FRAMES      = 24;
+  localparam real GUARD_PPM         = 10000.0;
+
+  // The hold guard round bounds the words that the relay holds for a lane
+  // by the words other than idle seen on its ring ports.
+  longint  rx_busy_words[2] = '{0, 0};
+  longint  tx_busy_words[2] = '{0, 0};
+  longint  guard_rx_from[2];
+  longint  guard_tx_from[2];
+  real     guard_full_ns[2];
+  tb_frame guard_add[2];
+  bit      guard_watch = 1'b0;
+
+  always @(posedge rxw_clk) if (rxw_ctrl != 8'hFF) rx_busy_words[0]++;
+  always @(posedge rxe_clk) if (rxe_ctrl != 8'hFF) rx_busy_words[1]++;
+
+  always @(negedge tx_clk) begin
+    if (txe_ctrl != 8'hFF) tx_busy_words[0]++;
+    if (txw_ctrl != 8'hFF) tx_busy_words[1]++;
+  end
 
   tb_frame first_add[2];
   bit      reset_light = 1'b0;
@@ -1134,8 +1174,9 @@ module calendula_rly_tb;
                test_name, frames_out[0], frames_out[1], releases, ring_words_checked, frames_lost_ok,
                rel_idle_checked, rel_order_checked, $realtime / 1000.0, errors);
       $display("SUMMARY %s: %0d late idle release cycles", test_name, late_idle_cycles);
-      $display("SUMMARY %s: %0d frame starts checked (least margin %0.1f ns), idle word after /T/ in lanes 4 to 7 kept %0d (%0d with a start next) and left out %0d times, %0d core cycles checked in reset, %0d drained STATUS reads, %0d MODE_10G reads",
-               test_name, starts_checked, start_margin_min_ns, idle_kept[0] + idle_kept[1], idle_between[0] + idle_between[1],
+      $display("SUMMARY %s: %0d frame starts checked (least margin %0.1f ns), %0d frame ends followed directly by the next /S/ and %0d by an idle word, idle word after the eighth frame in a row kept %0d (%0d with a start next) and left out %0d times, %0d core cycles checked in reset, %0d drained STATUS reads, %0d MODE_10G reads",
+               test_name, starts_checked, start_margin_min_ns, frames_direct[0] + frames_direct[1],
+               frames_spaced[0] + frames_spaced[1], idle_kept[0] + idle_kept[1], idle_between[0] + idle_between[1],
                idle_left_out[0] + idle_left_out[1], quiet_cycles, rows_checks, mode_reads);
     endtask
 
@@ -1912,6 +1953,7 @@ module calendula_rly_tb;
       check_counters("errors", 1'b1);
       $display("FIGURE rx_bad_frames %0d", counts[C_RX_BAD_W] + counts[C_RX_BAD_E]);
       hold_random();
+      hold_guard();
     endtask
 
     // ========================================================================
@@ -2698,6 +2740,7 @@ module calendula_rly_tb;
       tb_frame f;
       tb_frame first[2];
       tb_frame short_add[2];
+      int directly;
       watchdog_ns = 60000.0;
       bring_up(1'b0);
       std_config();
@@ -2728,8 +2771,9 @@ module calendula_rly_tb;
         drain(20000.0, 1'b1, "hold");
       end
 
-      // /T/ in lanes 4 to 7, then a 64-byte add frame waiting in the FIFO
-      // with nothing behind it: one idle word goes between them
+      // /T/ in lanes 4 to 7, then a 64-byte add frame waiting in the FIFO,
+      // whose /S/ follows the word of /T/ directly
+      directly = 0;
       for (int round = 0; round < 8; round++) begin
         for (int lane = 0; lane < 2; lane++) begin
           if (round % 2 == 0) begin
@@ -2741,11 +2785,22 @@ module calendula_rly_tb;
           end
           short_add[lane] = send_add(lane, iq(nocopy_id(), 64, 0, 0, MAC_OTHER, 8'(round), 1'b0));
         end
-        drain(5000.0, 1'b0, "gap after /T/ in lanes 4 to 7");
+        drain(5000.0, 1'b0, "start after /T/ in lanes 4 to 7");
+        for (int lane = 0; lane < 2; lane++) begin
+          if (first[lane].wire_end_ns < 0.0 || short_add[lane].wire_ns < 0.0) continue;
+          if (short_add[lane].wire_ns - first[lane].wire_end_ns < 1.5 * port_period_ns) begin
+            directly++;
+          end else begin
+            fail($sformatf("%s: add frame %0d started %0.1f ns after the word of /T/ of frame %0d, not in the next word",
+                           lane == 0 ? "txe" : "txw", short_add[lane].id, short_add[lane].wire_ns - first[lane].wire_end_ns,
+                           first[lane].id));
+          end
+        end
       end
       check_counters("hold", 1'b1);
-      $display("FIGURE tx_idle_words_between_frames %0d", idle_between[0] + idle_between[1]);
+      $display("FIGURE add_frames_sent_directly_after_term %0d", directly);
       hold_sweep();
+      hold_offer();
     endtask
 
     // ========================================================================
@@ -3150,6 +3205,171 @@ module calendula_rly_tb;
     endtask
 
     // ========================================================================
+    // Test: add frame behind a short transit frame
+    // ========================================================================
+
+    function automatic real phase_of(real at_ns, real from_ns, real period_ns);
+      real phase;
+      phase = at_ns - from_ns;
+      return phase - period_ns * $floor(phase / period_ns);
+    endfunction
+
+    // Places the clocks for a stream whose first /S/ is queued on return:
+    // tx_clk rises tx_phase_ns after the receive clock of the port, and the
+    // receive edge that drives the /S/ comes core_phase_ns after a rising
+    // edge of syn_clk_25g. The receive edges move 2 ps a cycle against
+    // syn_clk_25g (3 x 854 ps against 2560 ps), so the edge within 2 ps of
+    // the target is found first and both port clocks then slip by the rest.
+    task automatic align_phases(int port, real tx_phase_ns, real core_phase_ns);
+      real p25;
+      real late;
+      int  rest_ps;
+      p25 = 2.0 * real'(half_25g_ps) / 1000.0;
+      @(posedge tx_clk);
+      late = phase_of(rise_tx_ns, rise_rx_ns[port], port_period_ns) - tx_phase_ns;
+      tx_slip_ps = int'(1000.0 * phase_of(0.0, late, port_period_ns));
+      repeat (4) @(posedge tx_clk);
+      do begin
+        rx_tick(port);
+        rest_ps = int'(1000.0 * (phase_of(rise_rx_ns[port], rise_25g_ns, p25) - core_phase_ns));
+      end while (rest_ps < 0 || rest_ps > 2);
+      rx_slip_ps[port] = 2 - rest_ps;
+      tx_slip_ps = 2 - rest_ps;
+      if (port == 0) @(negedge rxw_clk);
+      else @(negedge rxe_clk);
+    endtask
+
+    // Transit frames on one lane spaced with one idle word after /T/ in
+    // lanes 4 to 7 only, the first /S/ in lane 0, and a 2048-byte add frame
+    // offered a given number of core cycles after the first /S/ is driven.
+    task automatic offer_behind_short(int lane, int lengths[$], int delay_cycles, ref tb_frame transit[$],
+                                      output tb_frame added);
+      tb_frame f;
+      ctrl_inject_t none[$];
+      foreach (lengths[i]) begin
+        f = send_rx_full(lane, iq(nocopy_id(), lengths[i], 0, 0, MAC_OTHER, 8'(i), 1'b0), none, 1'b0, GAP_UPPER_LANES,
+                         i == 0 ? 0 : -1);
+        transit.push_back(f);
+      end
+      offer_late(lane, transit[0], delay_cycles, added);
+    endtask
+
+    // transit frames that left ahead of the add frame, or -1 when one of
+    // them was not seen
+    function automatic int frames_ahead(tb_frame transit[$], tb_frame added);
+      int ahead;
+      ahead = 0;
+      foreach (transit[i]) begin
+        if (transit[i].wire_ns < 0.0 || added.wire_ns < 0.0) return -1;
+        if (transit[i].wire_ns < added.wire_ns) ahead++;
+      end
+      return ahead;
+    endfunction
+
+    // A 1999-byte frame (/T/ in lane 7, then one idle word), an 89-byte
+    // frame right behind it (/T/ in lane 1) and eight frames of 1800 to 2048
+    // bytes on the westbound lane, every port clock at one rate. The
+    // 2048-byte add frame, offered while the first frame arrives, is taken
+    // behind the short one with the transmit FIFO at 11 words, and the hold
+    // buffer takes the eight frames' words meanwhile. Whether the FIFO
+    // allows the add frame behind the first frame depends on the clock
+    // phases, so they are placed where it does not (tx_clk 1.1 ns after
+    // rxe_clk, the first /S/ 80 ps after a syn_clk_25g edge). The eight
+    // frames end with /T/ in lanes 1 to 3, so the hold buffer stays near its
+    // peak while they arrive.
+    task automatic hold_offer();
+      tb_frame transit[$];
+      tb_frame added;
+      int lengths[$];
+      watchdog_ns = $realtime + 30000.0;
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      tx_ppm = 0.0;
+      lengths = '{1999, 89, 2043, 2041, 1962, 2035, 1881, 2042, 1801, 2011};
+      align_phases(1, 1.1, 0.08);
+      offer_behind_short(1, lengths, OFFER_CYCLES, transit, added);
+      drain(20000.0, 1'b0, "hold offer");
+      $display("hold offer: add frame offered %0d core cycles after the first /S/, %0d transit frames left ahead of it",
+               OFFER_CYCLES, frames_ahead(transit, added));
+      if (frames_ahead(transit, added) >= 0 && frames_ahead(transit, added) != 2) begin
+        fail("hold offer: the add frame did not leave right behind the 89-byte transit frame");
+      end
+      check_counters("hold offer", 1'b1);
+      $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit)));
+    endtask
+
+    // ========================================================================
+    // Test: add frames behind short transit frames, random draws
+    // ========================================================================
+
+    // Draws of the hold offer case, one on each lane in every step: a frame
+    // of 1800 to 2048 bytes, one of 64 to 200 bytes and eight of 1800 to
+    // 2048 bytes, spaced with one idle word after /T/ in lanes 4 to 7, and a
+    // 2048-byte add frame offered at a random moment while the first frame
+    // arrives. The clocks take random phases in every step. Each step seeds
+    // its draws from its own number, so that any range of steps (+first_step
+    // and +steps) makes the same draws as a whole run.
+    task automatic test_hold_offers();
+      tb_frame transit[2][$];
+      tb_frame added[2];
+      int lengths[2][$];
+      int delays[2];
+      int first_step;
+      int steps;
+      int ahead;
+      int lost[2];
+      int behind;
+      int draws;
+      first_step = 0;
+      steps = OFFERS_STEPS;
+      void'($value$plusargs("first_step=%d", first_step));
+      void'($value$plusargs("steps=%d", steps));
+      watchdog_ns = real'(steps) * 15000.0 + 20000.0;
+      bring_up(1'b0);
+      std_config();
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      tx_ppm = 0.0;
+      lost = '{0, 0};
+      behind = 0;
+      draws = 0;
+
+      for (int step = first_step; step < first_step + steps; step++) begin
+        void'($urandom(OFFERS_SEED + step));
+        for (int lane = 0; lane < 2; lane++) begin
+          lengths[lane].delete();
+          lengths[lane].push_back($urandom_range(2048, 1800));
+          lengths[lane].push_back($urandom_range(200, 64));
+          for (int i = 0; i < 8; i++) lengths[lane].push_back($urandom_range(2048, 1800));
+          delays[lane] = $urandom_range(3 * (lengths[lane][0] + 8) / 8, 0);
+          transit[lane].delete();
+        end
+        rx_slip_ps[0] = $urandom_range(2559, 0);
+        align_phases(1, real'($urandom_range(2559, 0)) / 1000.0, real'($urandom_range(853, 0)) / 1000.0);
+        fork
+          offer_behind_short(0, lengths[0], delays[0], transit[0], added[0]);
+          offer_behind_short(1, lengths[1], delays[1], transit[1], added[1]);
+        join
+        drain(20000.0, 1'b0, $sformatf("hold offers, step %0d", step));
+
+        for (int lane = 0; lane < 2; lane++) begin
+          draws++;
+          ahead = frames_ahead(transit[lane], added[lane]);
+          if (ahead == 2) behind++;
+          foreach (transit[lane][i]) if (!transit[lane][i].done) lost[lane]++;
+          $display("hold offers: step %0d, lane %0d, frames of %0d and %0d bytes ahead of eight, add frame offered at %0d core cycles, %0d transit frames ahead of it",
+                   step, lane, lengths[lane][0], lengths[lane][1], delays[lane], ahead);
+        end
+      end
+      check_counters("hold offers", 1'b1);
+      $display("FIGURE hold_offer_draws %0d", draws);
+      $display("FIGURE add_frames_behind_short %0d", behind);
+      $display("FIGURE transit_frames_lost_txe %0d", lost[0]);
+      $display("FIGURE transit_frames_lost_txw %0d", lost[1]);
+      if (behind == 0) fail("hold offers: no add frame left right behind a short transit frame");
+    endtask
+
+    // ========================================================================
     // Test: add frame at a random moment into relayed traffic
     // ========================================================================
 
@@ -3214,7 +3434,8 @@ module calendula_rly_tb;
       tb_frame first[2];
       tb_frame added[2];
       tb_frame transit[2][$];
-      int left_out[2];
+      int direct[2];
+      int spaced[2];
       real peak_words;
       real last_words;
       real fall_least;
@@ -3243,7 +3464,8 @@ module calendula_rly_tb;
       for (int lane = 0; lane < 2; lane++) begin
         wait_frame(added[lane], 1'b1, 4000.0);
         if (!added[lane].ended) fail($sformatf("hold drain: the add frame of lane %0d was not taken while transit arrived", lane));
-        left_out[lane] = idle_left_out[lane];
+        direct[lane] = frames_direct[lane];
+        spaced[lane] = frames_spaced[lane];
       end
 
       // receive clocks 200 ppm fast from here on
@@ -3254,19 +3476,26 @@ module calendula_rly_tb;
       rx_ppm[1] = 0.0;
 
       // Each idle word left out takes one word off the backlog, and each
-      // 2044-byte frame (257 words with its gap) adds 0.05 words at 200 ppm.
-      // The delay from /S/ to /S/ falls by 0.95 words a frame, so the 28
-      // frames lower it by about 26 words from the peak at the first one.
+      // 2044-byte frame (258 words with its gap) adds 0.05 words at 200 ppm.
+      // While words wait, every frame can start directly behind the one
+      // before, and only one in eight is followed by an idle word, besides
+      // the last frame of the stream. The delay from /S/ to /S/ then falls
+      // by about 0.83 words a frame, so the 28 frames lower it by about 23
+      // words from the peak at the first one.
       fall_least = 1.0e9;
       for (int port = 0; port < 2; port++) begin
-        left_out[port] = idle_left_out[port] - left_out[port];
+        direct[port] = frames_direct[port] - direct[port];
+        spaced[port] = frames_spaced[port] - spaced[port];
         peak_words = delay_peak(transit[port]);
         last_words = delay_words(transit[port][transit[port].size() - 1]);
         if (last_words < 0.0) fall_least = 0.0;
         else if (peak_words - last_words < fall_least) fall_least = peak_words - last_words;
-        $display("hold drain: lane %0d, %0.1f port words from /S/ to /S/ at the peak, %0.1f at the last frame, %0d idle words left out",
-                 port, peak_words, last_words, left_out[port]);
-        if (left_out[port] == 0) fail($sformatf("hold drain: no idle word left out on lane %0d while its hold buffer held words", port));
+        $display("hold drain: lane %0d, %0.1f port words from /S/ to /S/ at the peak, %0.1f at the last frame, %0d frame ends followed directly by the next /S/ and %0d by an idle word",
+                 port, peak_words, last_words, direct[port], spaced[port]);
+        if (spaced[port] > (direct[port] + spaced[port] + DIRECT_RUN) / (DIRECT_RUN + 1) + 1) begin
+          fail($sformatf("hold drain: %0d of %0d frame ends on lane %0d were followed by an idle word while its hold buffer held words, more than one in eight",
+                         spaced[port], direct[port] + spaced[port], port));
+        end
         if (last_words < 0.0 || peak_words - last_words < DRAIN_FALL_WORDS) begin
           fail($sformatf("hold drain: the delay of lane %0d fell from %0.1f to %0.1f port words over %0d frames, not by the %0.0f of a draining hold buffer",
                          port, peak_words, last_words, DRAIN_FRAMES, DRAIN_FALL_WORDS));
@@ -3276,38 +3505,60 @@ module calendula_rly_tb;
       $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit[0]) > delay_peak(transit[1])
                                                          ? delay_peak(transit[0]) : delay_peak(transit[1])));
       $display("FIGURE transit_delay_fall_words %0d", int'(fall_least));
-      $display("FIGURE tx_idle_words_left_out %0d", left_out[0] + left_out[1]);
+      $display("FIGURE tx_frames_followed_directly %0d", direct[0] + direct[1]);
     endtask
 
     // ========================================================================
     // Test: receive clocks 200 ppm fast on a stream without idle words
     // ========================================================================
 
-    // A 2048-byte add frame on an idle lane, then back-to-back transit on
-    // both lanes. The figures give the transit frames lost or changed on
-    // each lane, and the time from the first /S/ received to the /S/ of
-    // the first frame lost.
+    // Back-to-back 2048-byte transit on both lanes, behind a 2048-byte add
+    // frame taken on the idle lane just before the stream, or with the add
+    // frame offered a number of core cycles after a lane's first /S/ is
+    // driven (+offer_e and +offer_w). +spacing=relay sends the transit as
+    // the relay does, with one idle word after every eighth frame. The
+    // figures give the transit frames lost or changed on each lane, and the
+    // time from the first /S/ received to the /S/ of the first frame lost.
     task automatic test_hold_offset();
       tb_frame f;
       tb_frame added[2];
       tb_frame transit[2][$];
+      int offer[2];
+      int spacing;
+      string stream;
       int lost[2];
       real first_lost_us;
-      watchdog_ns = OFFSET_FRAMES * 258.0 * 2.56 + 30000.0;
+      watchdog_ns = OFFSET_FRAMES * 258.0 * 2.56 + 40000.0;
+      offer = '{-1, -1};
+      void'($value$plusargs("offer_e=%d", offer[0]));
+      void'($value$plusargs("offer_w=%d", offer[1]));
+      spacing = GAP_NONE;
+      stream = "without idle words";
+      if ($test$plusargs("spacing=relay")) begin
+        spacing = GAP_RELAY;
+        stream = "with an idle word after every eighth frame";
+      end
       bring_up(1'b0);
       std_config();
       rx_ppm[0] = -199.96;
       rx_ppm[1] = -199.96;
 
-      for (int lane = 0; lane < 2; lane++) added[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
-      wait_start(added[0], 200);
-      wait_start(added[1], 200);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (offer[lane] < 0) added[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (offer[lane] < 0) wait_start(added[lane], 200);
+      end
       for (int port = 0; port < 2; port++) begin
         for (int i = 0; i < OFFSET_FRAMES; i++) begin
-          f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
+          f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), spacing);
           transit[port].push_back(f);
         end
       end
+      fork
+        if (offer[0] >= 0) offer_late(0, transit[0][0], offer[0], added[0]);
+        if (offer[1] >= 0) offer_late(1, transit[1][0], offer[1], added[1]);
+      join
       drain(OFFSET_FRAMES * 258.0 * port_period_ns + 20000.0, 1'b0, "hold offset");
       check_counters("hold offset", 1'b1);
 
@@ -3322,12 +3573,125 @@ module calendula_rly_tb;
           at_us = (transit[lane][i].start_ns - transit[lane][0].start_ns) / 1000.0;
           if (first_lost_us < 0.0 || at_us < first_lost_us) first_lost_us = at_us;
         end
+        $display("hold offset: %s, %0d frames %s, add frame %s, %0d transit frames ahead of it",
+                 lane == 0 ? "txe" : "txw", OFFSET_FRAMES, stream,
+                 offer[lane] < 0 ? "taken on the idle lane" : $sformatf("offered %0d core cycles after the first /S/", offer[lane]),
+                 frames_ahead(transit[lane], added[lane]));
       end
       $display("FIGURE transit_delay_peak_words %0d", int'(delay_peak(transit[0]) > delay_peak(transit[1])
                                                          ? delay_peak(transit[0]) : delay_peak(transit[1])));
       $display("FIGURE transit_frames_lost_txe %0d", lost[0]);
       $display("FIGURE transit_frames_lost_txw %0d", lost[1]);
       if (first_lost_us >= 0.0) $display("FIGURE transit_first_loss_us %0.1f", first_lost_us);
+    endtask
+
+    // ========================================================================
+    // Test: hold buffer overflow from receive clocks far out of rating
+    // ========================================================================
+
+    // Transit words received for a lane, less those sent after its add
+    // frame, bound the hold buffer's words from above. The count takes in
+    // the start and terminate words on both ports, so the bound is taken
+    // as reached four words short of the buffer's size. It also takes in
+    // the words in the transmit FIFO, up to 64, so it is reached early.
+    // From then on, the transit frames whose words may still reach the
+    // merge may lose words.
+    task automatic watch_hold_full();
+      longint held;
+      while (guard_watch) begin
+        @(posedge tx_clk);
+        for (int lane = 0; lane < 2; lane++) begin
+          if (guard_tx_from[lane] < 0 && guard_add[lane].done) guard_tx_from[lane] = tx_busy_words[lane];
+          if (guard_full_ns[lane] >= 0.0) continue;
+          held = rx_busy_words[lane] - guard_rx_from[lane];
+          if (guard_tx_from[lane] >= 0) held -= tx_busy_words[lane] - guard_tx_from[lane];
+          if (held < HOLD_WORDS - 4) continue;
+          now_ns = $realtime;
+          guard_full_ns[lane] = now_ns;
+          foreach (transit_q[lane][i]) begin
+            if (transit_q[lane][i].ended && transit_q[lane][i].end_ns + merge_margin_ns() < now_ns) continue;
+            transit_q[lane][i].may_lose = 1'b1;
+            transit_q[lane][i].may_lose_words = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    // A 2048-byte add frame on each idle lane, then back-to-back 2048-byte
+    // transit without idle words from receive clocks 10000 ppm fast, 50
+    // times the rating, so that the hold buffers overflow within the
+    // stream. Once a buffer can be full, a transit frame may leave in
+    // error with words left out, or be lost. Every other frame leaves
+    // intact. A frame with other bytes fails under either FCS, and at
+    // least one frame a lane must leave in error.
+    task automatic hold_guard();
+      tb_frame f;
+      tb_frame transit[2][$];
+      real limit_ns;
+      int ahead;
+      int intact;
+      int in_error;
+      int left_out;
+      int lost;
+      watchdog_ns = $realtime + GUARD_FRAMES * 258.0 * 2.56 + 20000.0;
+      rx_ppm[0] = -GUARD_PPM;
+      rx_ppm[1] = -GUARD_PPM;
+      tx_ppm = 0.0;
+
+      for (int lane = 0; lane < 2; lane++) begin
+        guard_rx_from[lane] = rx_busy_words[lane];
+        guard_tx_from[lane] = -1;
+        guard_full_ns[lane] = -1.0;
+        guard_add[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
+      end
+      wait_start(guard_add[0], 200);
+      wait_start(guard_add[1], 200);
+      for (int port = 0; port < 2; port++) begin
+        for (int i = 0; i < GUARD_FRAMES; i++) begin
+          f = send_rx_gap(port, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'(i), 1'b0), GAP_NONE);
+          transit[port].push_back(f);
+        end
+      end
+      guard_watch = 1'b1;
+      fork
+        watch_hold_full();
+      join_none
+
+      // The drain waits for no frame that may be lost, so every frame is
+      // first given the time to leave.
+      limit_ns = $realtime + GUARD_FRAMES * 258.0 * port_period_ns + 10000.0;
+      while ((streams_busy() || transit_q[0].size() > 0 || transit_q[1].size() > 0) && $realtime < limit_ns) begin
+        @(posedge cfg_clk);
+      end
+      guard_watch = 1'b0;
+      drain(10000.0, 1'b0, "hold guard");
+      rx_ppm[0] = 0.0;
+      rx_ppm[1] = 0.0;
+      check_counters("hold guard", 1'b1);
+
+      // a frame in error has its words lost counted, and one never seen is not done
+      for (int lane = 0; lane < 2; lane++) begin
+        ahead = 0;
+        intact = 0;
+        in_error = 0;
+        left_out = 0;
+        lost = 0;
+        foreach (transit[lane][i]) begin
+          f = transit[lane][i];
+          if (!f.may_lose_words) ahead++;
+          else if (!f.done) lost++;
+          else if (f.words_lost < 0) intact++;
+          else begin
+            in_error++;
+            left_out += f.words_lost;
+          end
+        end
+        $display("hold guard: lane %0d, buffer full at the earliest %0.1f us after the first /S/, %0d frames ahead of that, then %0d intact, %0d in error with %0d words left out, %0d lost",
+                 lane, guard_full_ns[lane] < 0.0 ? -1.0 : (guard_full_ns[lane] - transit[lane][0].start_ns) / 1000.0,
+                 ahead, intact, in_error, left_out, lost);
+        $display("FIGURE transit_frames_in_error_%s %0d", lane == 0 ? "txe" : "txw", in_error);
+        if (in_error == 0) fail($sformatf("hold guard: no transit frame left lane %0d in error, so its hold buffer never overflowed", lane));
+      end
     endtask
 
     // ========================================================================
@@ -3355,6 +3719,8 @@ module calendula_rly_tb;
         "hold_sweep":  hold_sweep();
         "hold_random": hold_random();
         "hold_drain":  hold_drain();
+        "hold_offer":  hold_offer();
+        "hold_guard":  hold_guard();
         default: fail($sformatf("no round named %s", name));
       endcase
     endtask
@@ -3405,8 +3771,11 @@ module calendula_rly_tb;
       "reset_seq_read",
       "hold_sweep",
       "hold_random",
-      "hold_drain":   runner.test_round(name);
+      "hold_drain",
+      "hold_offer",
+      "hold_guard":   runner.test_round(name);
       "hold_offset":  runner.test_hold_offset();
+      "hold_offers":  runner.test_hold_offers();
       default: begin
         fail($sformatf("unknown test %s", name));
         clocks_run = 1'b1;

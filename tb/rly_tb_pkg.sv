@@ -86,6 +86,8 @@ package rly_tb_pkg;
     bytes_t dont_care;
     bit     err;
     bit     may_lose;
+    bit     may_lose_words;
+    int     words_lost;
     bit     may_trunc;
     int     trunc_limit;
     bit     abort_form;
@@ -93,6 +95,7 @@ package rly_tb_pkg;
     real    start_ns;
     real    end_ns;
     real    wire_ns;
+    real    wire_end_ns;
     bit     started;
     bit     ended;
     bit     done;
@@ -125,6 +128,8 @@ package rly_tb_pkg;
       has_alt = 1'b0;
       err = 1'b0;
       may_lose = 1'b0;
+      may_lose_words = 1'b0;
+      words_lost = -1;
       may_trunc = 1'b0;
       trunc_limit = 0;
       abort_form = 1'b0;
@@ -132,6 +137,7 @@ package rly_tb_pkg;
       start_ns = -1.0;
       end_ns = -1.0;
       wire_ns = -1.0;
+      wire_end_ns = -1.0;
       started = 1'b0;
       ended = 1'b0;
       done = 1'b0;
@@ -196,11 +202,17 @@ package rly_tb_pkg;
   localparam bit [7:0] CH_ERROR = 8'hFE;
 
   // Gap modes of rx_encode. GAP_RELAY ends the word of /T/ and adds one
-  // idle word when /T/ is in lanes 4 to 7, as the relay transmits.
-  // GAP_NONE ends the word of /T/ only, as the relay transmits when it
-  // leaves that idle word out.
-  localparam int GAP_RELAY = -1;
-  localparam int GAP_NONE  = -2;
+  // idle word after every eighth frame of the port, as the relay transmits
+  // while its hold buffer is not nearly full. GAP_NONE ends the word of /T/
+  // only, as the relay transmits while the buffer is nearly full.
+  // GAP_UPPER_LANES ends the word of /T/ and adds one idle word when /T/ is
+  // in lanes 4 to 7.
+  localparam int GAP_RELAY       = -1;
+  localparam int GAP_NONE        = -2;
+  localparam int GAP_UPPER_LANES = -3;
+
+  // frames encoded with GAP_RELAY, per port
+  int rx_relay_frames[2] = '{0, 0};
 
   typedef struct packed {
     int position;
@@ -208,7 +220,7 @@ package rly_tb_pkg;
   } ctrl_inject_t;
 
   // Appends one frame to the receive stream of a port. extra_gap adds idle
-  // bytes after the 12-byte minimum gap, or selects GAP_RELAY or GAP_NONE.
+  // bytes after the 12-byte minimum gap, or selects one of the gap modes.
   // cut_by_start leaves /T/ out so that the next frame's /S/ closes this
   // one (the frame's byte count must then bring the next start to lane 0
   // or 4).
@@ -272,7 +284,11 @@ package rly_tb_pkg;
       lane_ctrl.push_back(1'b1);
       gap = 11 + extra_gap;
       if (extra_gap < 0) gap = 7 - term_at % 8;
-      if (extra_gap == GAP_RELAY && term_at % 8 >= 4) gap += 8;
+      if (extra_gap == GAP_UPPER_LANES && term_at % 8 >= 4) gap += 8;
+      if (extra_gap == GAP_RELAY) begin
+        rx_relay_frames[port]++;
+        if (rx_relay_frames[port] % 8 == 0) gap += 8;
+      end
       while (gap > 0 || lane_data.size() % 4 != 0) begin
         lane_data.push_back(CH_IDLE);
         lane_ctrl.push_back(1'b1);
@@ -494,15 +510,68 @@ package rly_tb_pkg;
     return 1'b1;
   endfunction
 
+  // A transit word that finds the hold buffer full is discarded, and the
+  // frame that lost it leaves with the inverted FCS. What leaves is the
+  // expected frame's words in order, one or more left out, with the
+  // inverted FCS over its last four bytes. A frame whose last word was
+  // discarded runs on into the next frame on the lane, which is accepted
+  // when run_on is set. Returns the count of later frames taken in this
+  // way, or -1 when the bytes fit no such reading.
+  function automatic int words_kept(ref bytes_t got, input bytes_t first, input bytes_t first_mask, input int lane,
+                                    input int at, input bit run_on, output int left_out);
+    bytes_t want;
+    bytes_t mask;
+    int p;
+    int p_frame;
+    int words;
+    int size;
+    int b;
+    bit same;
+    left_out = 0;
+    want = first;
+    mask = first_mask;
+    p = 0;
+    for (int joined = 0; joined < 12; joined++) begin
+      p_frame = p;
+      words = (want.size() + 4 + 7) / 8;
+      for (int k = 0; k < words; k++) begin
+        size = k == words - 1 ? want.size() + 4 - 8 * k : 8;
+
+        // bytes under the inverted FCS, and received FCS bytes, are not compared
+        same = k == words - 1 ? p + size == got.size() : p + size < got.size();
+        for (int i = 0; i < size && same; i++) begin
+          b = 8 * k + i;
+          if (p + i >= got.size() - 4 || b >= want.size()) continue;
+          if (mask.size() > b && mask[b] != 0) continue;
+          same = got[p + i] == want[b];
+        end
+
+        if (same && k == words - 1) return left_out > 0 ? joined : -1;
+        if (same) p += size;
+        else left_out++;
+      end
+
+      // the last word was left out: on into the next frame, once this one gave words
+      if (!run_on || p == p_frame || at < 0 || at + joined + 1 >= transit_q[lane].size()) return -1;
+      if (!transit_q[lane][at + joined + 1].may_lose_words) return -1;
+      want = transit_q[lane][at + joined + 1].body;
+      mask = transit_q[lane][at + joined + 1].dont_care;
+    end
+    return -1;
+  endfunction
+
   // Compares one transmitted frame with one expected record, with the
   // lane's sequence table applied. Returns 1 on a match and then commits
   // the table update.
-  function automatic bit try_match(tb_frame f, ref bytes_t got, input int lane);
+  function automatic bit try_match(tb_frame f, ref bytes_t got, input int lane, input bit run_on = 1'b1);
     bytes_t want;
     bytes_t out_body;
     int n;
     int index;
     int result;
+    int joined;
+    int left_out;
+    int at;
     bit ok;
     bit pass;
     n = got.size();
@@ -527,6 +596,19 @@ package rly_tb_pkg;
         same = (n - 4 < want.size() ? n - 4 : want.size()) - 12;
         if (same < 0) same = 0;
         ok = same_masked(out_body, want, f.dont_care, same) && fcs_inverted(got);
+      end
+
+      // words lost to a full hold buffer; the frames run into it never leave
+      joined = -1;
+      if (!ok && f.may_lose_words && fcs_inverted(got)) begin
+        at = -1;
+        foreach (transit_q[lane][i]) if (transit_q[lane][i] == f) at = i;
+        joined = words_kept(got, want, f.dont_care, lane, at, run_on, left_out);
+        ok = joined >= 0;
+      end
+      if (ok && joined >= 0) begin
+        repeat (joined) transit_q[lane].delete(at + 1);
+        f.words_lost = left_out;
       end
 
       if (ok) begin
@@ -556,15 +638,19 @@ package rly_tb_pkg;
   endfunction
 
   // Finds a match at the head of a lane's transit (which 0) or add (which 1)
-  // queue, skipping records that may be lost.
+  // queue, skipping records that may be lost. Frames that share their first
+  // words can read as one frame run into the next, so that reading of a
+  // frame that lost words is taken only when no record matches alone.
   function automatic int find_in(int which, int lane, ref bytes_t got);
     tb_frame f;
     int n;
     n = which == 0 ? transit_q[lane].size() : add_q[lane].size();
-    for (int i = 0; i < n; i++) begin
-      f = which == 0 ? transit_q[lane][i] : add_q[lane][i];
-      if (try_match(f, got, lane)) return i;
-      if (!f.may_lose) return -1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < n; i++) begin
+        f = which == 0 ? transit_q[lane][i] : add_q[lane][i];
+        if (try_match(f, got, lane, pass == 1)) return i;
+        if (!f.may_lose) break;
+      end
     end
     return -1;
   endfunction
@@ -573,6 +659,18 @@ package rly_tb_pkg;
   // Transmit start and gap rules
   // ==========================================================================
 
+  // Of consecutive frames, at most DIRECT_RUN are followed directly by the
+  // next /S/ unless the hold buffer holds HOLD_HIGH_WORDS or more. The
+  // buffer's flag reaches the transmitter a few transmit cycles late, so a
+  // longer run is accepted while RUN_WAIT_WORDS or more words wait for the
+  // port. The 24 words below the mark cover that delay, and the words in
+  // the transmit FIFO, which the wait also counts, add to the margin.
+  localparam int DIRECT_RUN      = 7;
+  localparam int HOLD_HIGH_WORDS = 224;
+  localparam int RUN_WAIT_WORDS  = HOLD_HIGH_WORDS - 24;
+
+  int  frames_direct[2] = '{0, 0};
+  int  frames_spaced[2] = '{0, 0};
   int  idle_kept[2] = '{0, 0};
   int  idle_left_out[2] = '{0, 0};
   int  idle_between[2] = '{0, 0};
@@ -580,8 +678,9 @@ package rly_tb_pkg;
   real start_margin_min_ns = 1.0e9;
 
   // Words that have entered the relay for a transmit port and not left it
-  // yet. This bounds the transmit FIFO from above: a transit frame counts
-  // from its first received byte, an add frame by the words taken.
+  // yet. This bounds the words in the transmit FIFO and the hold buffer
+  // from above: a transit frame counts from its first received byte, an
+  // add frame by the words taken, and each until its /T/ has been sent.
   function automatic int tx_backlog_words(int lane);
     int words;
     int bytes;
@@ -747,6 +846,7 @@ package rly_tb_pkg;
     end
     f.done = 1'b1;
     f.wire_ns = wire_ns;
+    f.wire_end_ns = now_ns - port_period_ns / 2.0;
     check_start(f, wire_ns, port);
     if (!f.from_add && ecpri_type(f.body) == 5) owd_out++;
     frames_out[lane]++;
