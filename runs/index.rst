@@ -14,8 +14,10 @@ completed no global route of its own.
 
 Area is the standard-cell and macro area of the synthesized netlist that
 a run was built from. Runs r05a to r06b were built on r04's netlist.
-Every run from r07 on was built on the netlist of the RTL freeze (commit
+Runs r07 to r23t were built on the netlist of the RTL freeze (commit
 030226a), and r16's own synthesis reports the same area (27,798.3 um2).
+From r23 on, runs build the RTL mended after the freeze (README, section
+"RTL freeze").
 
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 Run    Commit      Stage     WNS (ps)  TNS (ns)     Hold SS   Hold FF   Overflow  DRC    Area um2   Record
@@ -64,6 +66,8 @@ r22m   3f5985a+    droute    -         -            -         -         -       
 r23t   42e98f1+    cts       -         -            -         -         -         -      27,798     core_clk_out on the H-tree, ports at the pin (20)
 r23    9497317     cts       -41.1     -0.54        -         -95.2     -         -      27,835     RTL repairs, two-corner port timing (21)
 r24    fe8e2c6     droute    -5.6      -0.09        -         -         0         5,912  27,842     RTL repairs and forwarded clock (22)
+r25s   89407b6     place     -         -            -         -         -         -      30,411     64-word transmit FIFOs, synthesis (23)
+r25    3b74c75     groute    -40.3     -1.63        -         -         0         -      28,719     32-word transmit FIFOs and spacing (24)
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 
 The numbers in the Record column refer to the notes below.
@@ -138,6 +142,10 @@ does not read. Stopped in its global route. Recorded in
 (22) The routing stage's figures after its last repair, and the markers
 after the second iteration of detailed routing, which was 30 % into its
 third when the session ended. Recorded in ``r24_repairs_forwarded_clock``.
+(23) Synthesis and floorplan only, stopped in placement for the 32-word
+FIFO. Recorded in ``r25_transmit_fifo``.
+(24) The global route's figures after its repair; stopped as detailed
+routing began. Recorded in ``r25_transmit_fifo``.
 
 2 Records
 =========
@@ -163,4 +171,5 @@ third when the session ended. Recorded in ``r24_repairs_forwarded_clock``.
    r20_macro_edge_buffers
    r22_routed_htree
    r24_repairs_forwarded_clock
+   r25_transmit_fifo
    switching_record

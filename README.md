@@ -50,7 +50,7 @@ in three ways, and none of them has a routed layout yet.
 
 Run r25 builds the head's RTL (commit 3b74c75) with `make gds` from an
 empty build folder (record `runs/r25_transmit_fifo.rst`). The larger
-transmit FIFOs add 838 um2 of synthesized area, and the floorplan sizes
+transmit FIFOs add 877 um2 of synthesized area, and the floorplan sizes
 the outline for 53 % starting utilization, so the die grows to
 321.408 x 200.880 um, over the frozen outline that the locked limits
 hold (`goals` row in `signoff/pending`). At its tree stage the core clock
@@ -135,7 +135,7 @@ the present one.
 | G2 | 44c8cf2, 3b74c75 | the transmitter sends the next frame directly behind the word of /T/ when it can start, keeps one idle word after at least one frame in eight, and leaves that out too while the hold buffer holds 228 words or more |
 
 The frozen outline, which the locked limits hold as the goal
-`die_area_um2` (at most 62,499), is given below. Row G1 adds 838 um2 of
+`die_area_um2` (at most 62,499), is given below. Row G1 adds 877 um2 of
 synthesized area, and the floorplan, which sizes the outline for 53 %
 starting utilization, grows it to 321.408 x 200.880 um in run r25; on
 the frozen outline the head's netlist would start at 54.6 %. The goal's
