@@ -181,7 +181,11 @@ Every bench run named in the table passes on the current RTL (sign-off
 bench, twelve of twelve runs), and the instrumented latency check measures
 14 cycles against the limit of 15 (R6). The hold buffer peaks that the
 hold-offers and hold-offset checks measure for rows G1 and G2 are given
-in the design specification, section 6.
+in the design specification, section 6. At commit b707c5e hold-offers
+passes, and hold-offset fails on one of its cases (rows F3 and G2): an
+add frame admitted early in 400 frames without idle words at 200 ppm
+loses 3 and 4 transit frames, a stream that outlasts the hold buffer's
+room by about 130 frames. It stays listed in the project's open items.
 
 The clock runs of R5 and R9 are in records r05 and r08. The first tree
 measured 598.5 ps of insertion and 227.1 ps of skew at SS on the tree
