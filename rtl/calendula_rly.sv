@@ -338,7 +338,7 @@ module calendula_rly
   logic         e_eg_valid;
   lane_word_t   e_eg_word;
   logic [5:0]   e_tx_level;
-  logic         e_hold_high;
+  logic         e_hold_growing;
   logic         e_tx_write;
 
   rx_front u_rx_front_w (
@@ -388,7 +388,7 @@ module calendula_rly
     .add_bytes     (adde_bytes),
     .tx_level      (e_tx_level),
     .tx_write      (e_tx_write),
-    .hold_high     (e_hold_high),
+    .hold_growing  (e_hold_growing),
     .out_valid     (e_mg_valid),
     .out_word      (e_mg_word),
     .ev_add_abort  (events.add_abort_e)
@@ -413,19 +413,19 @@ module calendula_rly
   );
 
   tx_front u_tx_front_e (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n_s),
-    .in_valid   (e_eg_valid),
-    .in_word    (e_eg_word),
-    .level      (e_tx_level),
-    .write      (e_tx_write),
-    .hold_high  (e_hold_high),
-    .ev_frame   (events.tx_frame_e),
-    .tx_clk     (tx_clk_t),
-    .tx_rst_n   (tx_rst_n_s),
-    .scan_en    (scan_en),
-    .pcs_data   (txe_data),
-    .pcs_ctrl   (txe_ctrl)
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n_s),
+    .in_valid     (e_eg_valid),
+    .in_word      (e_eg_word),
+    .level        (e_tx_level),
+    .write        (e_tx_write),
+    .hold_growing (e_hold_growing),
+    .ev_frame     (events.tx_frame_e),
+    .tx_clk       (tx_clk_t),
+    .tx_rst_n     (tx_rst_n_s),
+    .scan_en      (scan_en),
+    .pcs_data     (txe_data),
+    .pcs_ctrl     (txe_ctrl)
   );
 
   // ==========================================================================
@@ -443,7 +443,7 @@ module calendula_rly
   logic         w_eg_valid;
   lane_word_t   w_eg_word;
   logic [5:0]   w_tx_level;
-  logic         w_hold_high;
+  logic         w_hold_growing;
   logic         w_tx_write;
 
   rx_front u_rx_front_e (
@@ -493,7 +493,7 @@ module calendula_rly
     .add_bytes     (addw_bytes),
     .tx_level      (w_tx_level),
     .tx_write      (w_tx_write),
-    .hold_high     (w_hold_high),
+    .hold_growing  (w_hold_growing),
     .out_valid     (w_mg_valid),
     .out_word      (w_mg_word),
     .ev_add_abort  (events.add_abort_w)
@@ -518,19 +518,19 @@ module calendula_rly
   );
 
   tx_front u_tx_front_w (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n_s),
-    .in_valid   (w_eg_valid),
-    .in_word    (w_eg_word),
-    .level      (w_tx_level),
-    .write      (w_tx_write),
-    .hold_high  (w_hold_high),
-    .ev_frame   (events.tx_frame_w),
-    .tx_clk     (tx_clk_t),
-    .tx_rst_n   (tx_rst_n_s),
-    .scan_en    (scan_en),
-    .pcs_data   (txw_data),
-    .pcs_ctrl   (txw_ctrl)
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n_s),
+    .in_valid     (w_eg_valid),
+    .in_word      (w_eg_word),
+    .level        (w_tx_level),
+    .write        (w_tx_write),
+    .hold_growing (w_hold_growing),
+    .ev_frame     (events.tx_frame_w),
+    .tx_clk       (tx_clk_t),
+    .tx_rst_n     (tx_rst_n_s),
+    .scan_en      (scan_en),
+    .pcs_data     (txw_data),
+    .pcs_ctrl     (txw_ctrl)
   );
 
   // ==========================================================================

@@ -19,15 +19,16 @@ module egress_merge
   input  logic [2:0]  add_bytes,
   input  logic [5:0]  tx_level,
   input  logic        tx_write,
-  output logic        hold_high,
+  output logic        hold_growing,
   output logic        out_valid,
   output lane_word_t  out_word,
   output logic        ev_add_abort
 );
 
-  localparam int TX_WORDS    = 32;
+  localparam int TX_WORDS    = 26;
   localparam int START_LEVEL = 11;
-  localparam int HIGH_WORDS  = 228;
+  localparam int GROW_WORDS  = 6;
+  localparam int BAND_WORDS  = 4;
   localparam int MAX_WORDS   = MAX_FRAME / 8;
 
   logic rst;
@@ -581,14 +582,32 @@ module egress_merge
     end
   end
 
-  // A nearly full buffer tells the transmitter to send every frame directly
-  // behind the one before, without the idle word it keeps after every
-  // eighth.
+  // Growth above the base
+  // The base follows the buffer while an add frame is taken and only falls
+  // after it, so it is the level that this relay's own add frame left.
+  // Growth beyond it means that the received stream brings more words than
+  // the transmitter sends with its idle words kept, and only then does the
+  // transmitter leave out the idle word that it keeps after every eighth
+  // frame. GROW_WORDS covers the gap words behind the add frame. The level
+  // swings by a few words within a frame, so the flag falls only once the
+  // level is BAND_WORDS lower again.
+  logic [8:0] hold_base;
+  logic [9:0] hold_rise;
+  logic [9:0] hold_fall;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_high <= 1'b0;
+      hold_base    <= 9'd0;
+      hold_rise    <= 10'(GROW_WORDS);
+      hold_fall    <= 10'(GROW_WORDS - BAND_WORDS);
+      hold_growing <= 1'b0;
     end else begin
-      hold_high <= stored_words >= 9'(HIGH_WORDS);
+      if (add_owns || stored_words < hold_base) begin
+        hold_base <= stored_words;
+        hold_rise <= {1'b0, stored_words} + 10'(GROW_WORDS);
+        hold_fall <= {1'b0, stored_words} + 10'(GROW_WORDS - BAND_WORDS);
+      end
+      hold_growing <= {1'b0, stored_words} > (hold_growing ? hold_fall : hold_rise);
     end
   end
 

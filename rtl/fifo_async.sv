@@ -1,11 +1,12 @@
 // ============================================================================
-// fifo_async.sv : asynchronous FIFO of 2**ADDR_BITS words with Gray pointers
+// fifo_async.sv : asynchronous FIFO with Gray pointers
 // ============================================================================
 
 module fifo_async #(
   parameter int WIDTH     = 64,
   parameter bit MARKS     = 1'b0,
-  parameter int ADDR_BITS = 4
+  parameter int ADDR_BITS = 4,
+  parameter int DEPTH     = 1 << ADDR_BITS
 ) (
   // write side
   input  logic             wr_clk,
@@ -29,10 +30,29 @@ module fifo_async #(
   output logic             rd_clear
 );
 
-  localparam int DEPTH = 1 << ADDR_BITS;
-
   // pointers and counts carry one bit more than a row address
   typedef logic [ADDR_BITS:0] ptr_t;
+  typedef logic [ADDR_BITS-1:0] row_t;
+
+  // A depth below a power of two runs the pointers over the middle 2*DEPTH
+  // codes of the Gray sequence, from FIRST to LAST. Those two codes differ
+  // in the top bit only, so the wrap also changes one bit.
+  localparam ptr_t FIRST = ptr_t'((1 << ADDR_BITS) - DEPTH);
+  localparam ptr_t LAST  = ptr_t'((1 << ADDR_BITS) + DEPTH - 1);
+  localparam ptr_t SPAN  = ptr_t'(2 * DEPTH);
+
+  function automatic ptr_t step(ptr_t value);
+    return value == LAST ? FIRST : value + ptr_t'(1);
+  endfunction
+
+  function automatic row_t row_step(row_t value);
+    return value == row_t'(DEPTH - 1) ? row_t'(0) : value + row_t'(1);
+  endfunction
+
+  // words from one pointer back to another, across the wrap
+  function automatic ptr_t distance(ptr_t ahead, ptr_t behind);
+    return ahead >= behind ? ahead - behind : ahead - behind + SPAN;
+  endfunction
 
   function automatic ptr_t to_gray(ptr_t value);
     return value ^ (value >> 1);
@@ -54,6 +74,7 @@ module fifo_async #(
   logic       wr_rst;
   logic       wr_clear_q;
   ptr_t       wr_ptr;
+  row_t       wr_row;
   ptr_t       wr_ptr_gray;
   ptr_t       wr_ptr_next;
   logic       write;
@@ -66,6 +87,7 @@ module fifo_async #(
   logic       rd_rst;
   logic       rd_clear_q;
   ptr_t       rd_ptr;
+  row_t       rd_row;
   ptr_t       rd_ptr_gray;
 
   always_ff @(posedge wr_clk) begin
@@ -80,12 +102,12 @@ module fifo_async #(
     .q   ({rd_ptr_gray_s, rd_rst_s, rd_clear_s})
   );
 
-  // A side in reset freezes its pointer, and the other side zeroes its own
+  // A side in reset freezes its pointer, and the other side resets its own
   // pointer only while it sees that side's clear flag. Neither side then
-  // reads a pointer while it jumps, and both restart from zero.
+  // reads a pointer while it jumps, and both restart from FIRST.
   assign wr_ready    = ~wr_rst & ~wr_clear_q & ~rd_clear_s;
   assign write       = wr_en & wr_ready;
-  assign wr_ptr_next = write ? wr_ptr + ptr_t'(1) : wr_ptr;
+  assign wr_ptr_next = write ? step(wr_ptr) : wr_ptr;
 
   always_ff @(posedge wr_clk) begin
     wr_clear_q <= wr_rst | rd_rst_s;
@@ -93,10 +115,14 @@ module fifo_async #(
 
   always_ff @(posedge wr_clk) begin
     if (rd_clear_s) begin
-      wr_ptr      <= '0;
-      wr_ptr_gray <= '0;
+      wr_ptr      <= FIRST;
+      wr_ptr_gray <= to_gray(FIRST);
+      wr_row      <= '0;
     end else begin
       wr_ptr      <= wr_ptr_next;
+      if (write) begin
+        wr_row <= row_step(wr_row);
+      end
       wr_ptr_gray <= to_gray(wr_ptr_next);
     end
   end
@@ -108,7 +134,7 @@ module fifo_async #(
   ptr_t       level_now;
   ptr_t       level_up;
 
-  assign level_now = wr_ptr - rd_ptr_seen;
+  assign level_now = distance(wr_ptr, rd_ptr_seen);
   assign level_up  = level_now + ptr_t'(1);
 
   always_ff @(posedge wr_clk) begin
@@ -133,7 +159,7 @@ module fifo_async #(
     logic             row_clk;
     logic [WIDTH-1:0] row_q;
 
-    assign row_en = write & (wr_ptr[ADDR_BITS-1:0] == i[ADDR_BITS-1:0]);
+    assign row_en = write & (wr_row == row_t'(i));
 
     clk_gate u_gate (
       .clk     (wr_clk),
@@ -180,11 +206,13 @@ module fifo_async #(
 
   always_ff @(posedge rd_clk) begin
     if (wr_clear_s) begin
-      rd_ptr      <= '0;
-      rd_ptr_gray <= '0;
+      rd_ptr      <= FIRST;
+      rd_ptr_gray <= to_gray(FIRST);
+      rd_row      <= '0;
     end else if (read) begin
-      rd_ptr      <= rd_ptr + ptr_t'(1);
-      rd_ptr_gray <= to_gray(rd_ptr + ptr_t'(1));
+      rd_ptr      <= step(rd_ptr);
+      rd_ptr_gray <= to_gray(step(rd_ptr));
+      rd_row      <= row_step(rd_row);
     end
   end
 
@@ -196,7 +224,7 @@ module fifo_async #(
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      rd_select[i] = rd_ptr[ADDR_BITS-1:0] == i[ADDR_BITS-1:0];
+      rd_select[i] = rd_row == row_t'(i);
     end
   end
 
@@ -208,7 +236,7 @@ module fifo_async #(
     rd_data = rd_data & {WIDTH{~rd_clear}};
   end
 
-  assign rd_level = from_gray(wr_ptr_gray_s) - rd_ptr;
+  assign rd_level = distance(from_gray(wr_ptr_gray_s), rd_ptr);
 
   // ==========================================================================
   // Marked words

@@ -19,6 +19,7 @@ module rx_front
   localparam logic [7:0] CHAR_START = 8'hFB;
   localparam logic [7:0] CHAR_TERM  = 8'hFD;
   localparam int         FIFO_WIDTH = 69;
+  localparam int         FIFO_BITS  = 3;
 
   typedef enum logic [2:0] {
     RX_IDLE,
@@ -301,8 +302,9 @@ module rx_front
   logic                  rd_clear;
 
   fifo_async #(
-    .WIDTH (FIFO_WIDTH),
-    .MARKS (1'b0)
+    .WIDTH     (FIFO_WIDTH),
+    .MARKS     (1'b0),
+    .ADDR_BITS (FIFO_BITS)
   ) u_fifo (
     .wr_clk    (rx_clk),
     .wr_rst_n  (rx_rst_n),

@@ -11,7 +11,7 @@ module tx_front
   input  lane_word_t  in_word,
   output logic [5:0]  level,
   output logic        write,
-  input  logic        hold_high,
+  input  logic        hold_growing,
   output logic        ev_frame,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
@@ -20,11 +20,12 @@ module tx_front
   output logic [7:0]  pcs_ctrl
 );
 
-  localparam int FIFO_WIDTH = 68;
+  localparam int FIFO_WIDTH = 66;
   localparam int FIFO_BITS  = 5;
+  localparam int FIFO_DEPTH = 26;
 
   // Of consecutive frames, at most this many go without an idle word after
-  // them while the hold buffer is not nearly full.
+  // them while the hold buffer does not grow.
   localparam int LEAVE_RUN = 7;
 
   localparam logic [63:0] WORD_IDLE  = 64'h0707_0707_0707_0707;
@@ -89,23 +90,33 @@ module tx_front
   logic                  rd_clear;
   logic                  fetch;
 
+  // A short last word carries its byte count in lane 7, which lies beyond
+  // the frame, so a FIFO row needs only the end and short flags beside the
+  // data.
+  logic        in_short;
+  logic [63:0] in_data;
+
+  assign in_short = in_word.eop & (in_word.bytes != 3'd0);
+  assign in_data  = in_short ? {in_word.bytes, in_word.data[60:0]} : in_word.data;
+
   fifo_async #(
     .WIDTH     (FIFO_WIDTH),
     .MARKS     (1'b1),
-    .ADDR_BITS (FIFO_BITS)
+    .ADDR_BITS (FIFO_BITS),
+    .DEPTH     (FIFO_DEPTH)
   ) u_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
     .scan_en   (scan_en),
     .wr_en     (push),
     .wr_mark   (in_word.eop),
-    .wr_data   ({in_word.eop, in_word.bytes, in_word.data}),
+    .wr_data   ({in_word.eop, in_short, in_data}),
     .wr_ready  (wr_ready),
     .wr_level  (level),
     .rd_clk    (tx_clk),
     .rd_rst_n  (tx_rst_n),
     .rd_en     (fetch),
-    .rd_mark   (rd_data[67]),
+    .rd_mark   (rd_data[65]),
     .rd_valid  (rd_valid),
     .rd_data   (rd_data),
     .rd_level  (rd_level),
@@ -156,8 +167,8 @@ module tx_front
   end
 
   assign head_data  = head_q[63:0];
-  assign head_bytes = head_q[66:64];
-  assign head_eop   = head_q[67];
+  assign head_bytes = head_q[64] ? head_q[63:61] : 3'd0;
+  assign head_eop   = head_q[65];
 
   // start threshold, counting the head word
   logic [FIFO_BITS:0] held;
@@ -170,19 +181,19 @@ module tx_front
   // start, so a backlog drains. After LEAVE_RUN frames in a row followed
   // directly, the next is followed by one idle word, which a transmitter
   // downstream with a slower clock can leave out, even while this one
-  // drains a backlog. Only while the merge's hold buffer is nearly full is
-  // that idle word left out too.
-  logic       hold_high_s;
+  // drains a backlog. That idle word is left out too only while the merge's
+  // hold buffer grows above the level of its last add frame.
+  logic       hold_growing_s;
   logic [2:0] left_run;
   logic       gap_waived;
 
-  sync_bit u_sync_hold_high (
+  sync_bit u_sync_hold_growing (
     .clk (tx_clk),
-    .d   (hold_high),
-    .q   (hold_high_s)
+    .d   (hold_growing),
+    .q   (hold_growing_s)
   );
 
-  assign gap_waived = left_run != 3'(LEAVE_RUN) | hold_high_s;
+  assign gap_waived = left_run != 3'(LEAVE_RUN) | hold_growing_s;
 
   tx_state_t state;
   tx_state_t state_next;

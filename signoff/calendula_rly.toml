@@ -101,13 +101,13 @@ reason = "four-phase request and acknowledge between the register file and its c
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_front_e.u_fifo.wr_ptr_gray", "u_rx_front_w.u_fifo.wr_ptr_gray", "u_tx_front_e.u_fifo.wr_ptr_gray", "u_tx_front_w.u_fifo.wr_ptr_gray", "u_tx_front_e.u_fifo.rd_ptr_gray", "u_tx_front_w.u_fifo.rd_ptr_gray", "u_rx_front_e.u_fifo.wr_ptr[4]", "u_rx_front_w.u_fifo.wr_ptr[4]", "u_tx_front_e.u_fifo.wr_ptr[5]", "u_tx_front_w.u_fifo.wr_ptr[5]", "u_tx_front_e.u_fifo.rd_ptr[5]", "u_tx_front_w.u_fifo.rd_ptr[5]"]
+from   = ["u_rx_front_e.u_fifo.wr_ptr_gray", "u_rx_front_w.u_fifo.wr_ptr_gray", "u_tx_front_e.u_fifo.wr_ptr_gray", "u_tx_front_w.u_fifo.wr_ptr_gray", "u_tx_front_e.u_fifo.rd_ptr_gray", "u_tx_front_w.u_fifo.rd_ptr_gray", "u_rx_front_e.u_fifo.wr_ptr[3]", "u_rx_front_w.u_fifo.wr_ptr[3]", "u_tx_front_e.u_fifo.wr_ptr[5]", "u_tx_front_w.u_fifo.wr_ptr[5]", "u_tx_front_e.u_fifo.rd_ptr[5]", "u_tx_front_w.u_fifo.rd_ptr[5]"]
 reason = "Gray pointers of the asynchronous FIFOs; a Gray pointer's top bit equals the binary one, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_egress_merge_e.hold_high", "u_egress_merge_w.hold_high"]
-reason = "the merge's flag for a nearly full hold buffer, a single bit that the transmitter takes through sync_bit to leave out the idle word it keeps after every eighth frame"
+from   = ["u_egress_merge_e.hold_growing", "u_egress_merge_w.hold_growing"]
+reason = "the merge's flag for a hold buffer that grows above its base, a single bit that the transmitter takes through sync_bit to leave out the idle word it keeps after every eighth frame"
 
 [[crossing]]
 scheme = "synchroniser"

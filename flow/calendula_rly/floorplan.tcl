@@ -41,28 +41,7 @@ foreach inst [$block getInsts] {
 }
 set start_area [expr {$cell_area + $macro_area}]
 
-# Core area less the keep-out for a die of height h at the set aspect ratio
-proc free_area {height} {
-  global aspect_ratio core_margin keepout_width keepout_height
-  set width [expr {$aspect_ratio * $height}]
-  set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
-  set keepout [expr {($keepout_width * $width - $core_margin) * ($keepout_height * $height - $core_margin)}]
-  return [expr {$core - $keepout}]
-}
-
-set target [expr {$start_area / $start_utilization}]
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-  set middle [expr {($low + $high) / 2.0}]
-  if {[free_area $middle] < $target} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
-set die_height [snap $high [expr {2 * $row_height}]]
-set die_width  [snap [expr {$aspect_ratio * $die_height}] [expr {8 * $site_width}]]
+lassign $die_outline die_width die_height
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

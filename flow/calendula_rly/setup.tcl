@@ -31,10 +31,12 @@ dict set mode_sdc shift  constraints/shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Cell area with scan flops plus macro area is this share of the core area
-# less the keep-out, on a die of this width to height.
+# The outline was sized at RTL freeze so that cell area with scan flops
+# plus macro area is the start utilization's share of the core area less
+# the keep-out, on a die of the aspect ratio, and it stays fixed (um).
 set start_utilization 0.53
 set aspect_ratio      1.6
+set die_outline       {316.224 197.640}
 set core_margin       1.08
 
 # clock synthesizer keep-out, south-west corner, shares of the core
