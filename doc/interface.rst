@@ -119,14 +119,30 @@ shift   10 ns      10 ns (scan_clk)                  10 ns (scan_clk)
 
 The receive and transmit port clocks of one relay may differ by up to
 200 ppm. This holds when each port clock is within 100 ppm of nominal,
-as 802.3 requires, and a ring of relays is specified on that assumption.
-A transmitter absorbs a transmit clock slower than its receive clock by
-sending fewer words than it receives. Only whole idle words between
-frames can be left out, because frames start only in lane 0 and every
-word of a frame is sent. The relay sends a frame of L bytes in at most
-L + 16 bytes of words, its frames back to back where it can, and keeps
-one idle word after at least one frame in eight while its hold buffer
-holds fewer than 228 words (section 3.3).
+as 802.3 requires, and a ring of relays is specified on that assumption,
+each relay receiving what the relay before it sends. A transmitter
+absorbs a transmit clock slower than its receive clock by sending fewer
+words than it receives. Only whole idle words between frames can be left
+out, because frames start only in lane 0 and every word of a frame is
+sent. The relay sends a frame of L bytes in at most L + 16 bytes of
+words, its frames back to back where it can, and keeps one idle word
+after at least one frame in eight (section 3.3).
+
+The kept idle word is left out only while the hold buffer grows more
+than 6 words above its base, the level that the relay's own last add
+frame left (section 3.3). The buffer grows above its base only while the
+received stream brings more words than the transmitter sends with the
+kept idle words, that is while the relay's own clock offset or a
+shortfall of idle words in the received stream forces it. A relay
+therefore leaves out kept idle words no faster than it must, and its add
+frames, which it drains only by the idle words that the received stream
+carries beyond the kept ones, cost the relays downstream no idle word.
+Along a ring the kept idle words left out in this way add up to at most
+the offset between the clock of the stream that enters the ring and the
+transmit clock of the last relay, at most 200 ppm. For 2048-byte frames
+that is 0.41 words in eight frames (2064 words), against the one idle
+word in eight frames that every relay keeps, so each relay receives at
+least 0.59 idle words in eight frames, more than its own offset needs.
 
 While nothing is left out, a stream of back-to-back 2048-byte frames
 adds one word to the hold buffer about every 19 frames (12.8 us at 25G)
@@ -139,23 +155,18 @@ Received stream                         Absorbed
 gaps of 12 bytes on average, as 802.3   always. With the 8-byte preamble a frame takes L + 20
 sources send                            bytes, at least 4 more than the relay needs, and 200 ppm
                                         of a 2048-byte frame is 0.4 bytes.
-an idle word after at least one frame   always. A 2048-byte frame needs 0.05 words left out, and
-in eight, as every relay of this        one idle word in eight frames gives 0.125.
-design sends while its hold buffer
-holds fewer than 228 words
-no idle words                           while the hold buffer has room. From the 228-word mark its
-                                        last 28 words take about 540 frames (360 us at 25G).
-                                        Behind the worst 2048-byte add frame, 14 words of room
-                                        take about 270 frames (180 us).
+the output of a relay of this design,   always. A 2048-byte frame needs 0.05 words left out, and
+fed by either kind of stream, with      the stream carries at least 0.59 idle words in eight
+every clock of the ring within 100 ppm  frames, 0.074 a frame.
+of nominal
+fewer idle words than these, which      while the hold buffer has room. With no idle words at all,
+neither kind of sender gives            behind a 2048-byte add frame offered into the stream, the
+                                        first transit frame is lost about 177 frames (117 us at
+                                        25G) in, and behind one taken on an idle lane about 350
+                                        frames (232 us) in.
 ======================================  =========================================================
 
-A relay's own output goes without idle words only while its hold buffer
-holds 228 words or more. Fed with a stream that has the one-in-eight
-idle words, the buffer falls from its worst peak of 242 words back below
-the mark at 0.075 words a frame at 200 ppm (0.125 less 0.05), so within
-about 190 frames, fewer than the 270 that the relay downstream takes
-behind its own worst add frame. With more idle words it falls faster. A
-stream that stays without idle words for longer than the hold buffer's
+A stream that stays without idle words for longer than the hold buffer's
 room allows, at a receive clock 200 ppm fast, cannot be absorbed by a
 transmitter that only leaves out idle words. It fills the hold buffer,
 and transit words are then discarded as section 4.7 gives.
@@ -191,7 +202,7 @@ address to the last byte of the FCS, and is ended by /T/. Lanes after
 
 The receiver accepts /S/ in lane 0 or lane 4 and realigns the frame so
 that its first byte is in lane 0 of the core-side word. The words enter
-a 16-word asynchronous FIFO. A frame is marked in error when:
+an 8-word asynchronous FIFO. A frame is marked in error when:
 
 - its FCS is wrong,
 - it holds /E/ or any control character between the delimiter and /T/
@@ -215,7 +226,7 @@ bytes, or not at all.
 
 The transmitter sends /S/ in lane 0 only, followed by the standard
 preamble and delimiter in the same word. A frame starts once 8 of its
-words, or its last word, are in the 32-word transmit FIFO. Between frames
+words, or its last word, are in the 26-word transmit FIFO. Between frames
 the transmitter keeps to the rules below.
 
 - After the word that holds /T/, the next frame's /S/ word follows
@@ -223,9 +234,12 @@ the transmitter keeps to the rules below.
   for the separate /T/ word after a frame whose last word is full.
 - After seven frames in a row, each followed directly by the next /S/,
   the next frame end is followed by at least one idle word.
-- While the egress hold buffer (section 4.7) holds 228 words or more, that
-  frame end is followed directly as well. The transmitter takes the level
-  through a synchronizer, a few transmit clock cycles late.
+- While the egress hold buffer (section 4.7) grows, that frame end is
+  followed directly as well. The buffer grows once it holds more than 6
+  words above its base, and stops growing once it holds 2 words or fewer
+  above the base. The base is the buffer's level while an add frame is
+  taken, and after that the lowest level since. The transmitter takes
+  this through a synchronizer, a few transmit clock cycles late.
 - Idle words are sent whenever no frame can start, and every lane of an
   idle word is /I/.
 
