@@ -27,7 +27,6 @@ module rly_pcs_sink
   bit     idle_sent = 1'b0;
   bit     is_start;
   int     run = 0;
-  int     waiting;
 
   // Outputs change on the rising edge, so they are read on the falling one.
   always @(negedge clk) begin
@@ -45,9 +44,9 @@ module rly_pcs_sink
       if (term_seen && is_start) begin
         frames_direct[lane]++;
         run++;
-        if (run > DIRECT_RUN && waiting < RUN_WAIT_WORDS) begin
-          fail($sformatf("%s: %0d frames in a row each followed directly by the next /S/ while at most %0d words were waiting for the port",
-                         port, run, waiting));
+        if (run > DIRECT_RUN && !tx_growing(lane)) begin
+          fail($sformatf("%s: %0d frames in a row each followed directly by the next /S/ while the hold buffer did not grow (%0d words inside, base %0d)",
+                         port, run, tx_inside[lane], tx_base[lane]));
         end else if (run > DIRECT_RUN) begin
           idle_left_out[lane]++;
         end
@@ -97,7 +96,6 @@ module rly_pcs_sink
           how = error_seen ? 1 : 0;
           tx_frame(lane, bytes, how, start_word_ns);
           term_seen = 1'b1;
-          waiting = tx_backlog_words(lane);
         end else if (lane_byte == CH_ERROR) begin
           error_seen = 1'b1;
         end else if (lane_byte == CH_IDLE) begin
@@ -117,6 +115,9 @@ module rly_pcs_sink
         bytes.delete();
       end
     end
+
+    tx_sent_words[lane] = in_frame ? (bytes.size() + 7) / 8 : 0;
+    tx_growth_step(lane);
   end
 
 endmodule

@@ -20,6 +20,11 @@ module rly_pcs_source
   int          start_id;
   int          end_id;
   int          mark_id;
+  logic [63:0] next_data;
+  logic [7:0]  next_ctrl;
+  logic [7:0]  lane_byte;
+  tb_frame     open_frame = null;
+  int          open_bytes = 0;
 
   assign data = data_q;
   assign ctrl = ctrl_q;
@@ -32,20 +37,37 @@ module rly_pcs_source
     mark_id = 0;
     if (rx_words[port].size() > 0) begin
       word = rx_words[port].pop_front();
-      data_q <= word.data;
-      ctrl_q <= word.ctrl;
+      next_data = word.data;
+      next_ctrl = word.ctrl;
       start_id = word.start_id;
       end_id = word.end_id;
       mark_id = word.mark_id;
     end else if (rx_half[port]) begin
-      data_q <= {IDLE_WORD[63:32], rx_half_data[port]};
-      ctrl_q <= {4'hF, rx_half_ctrl[port]};
+      next_data = {IDLE_WORD[63:32], rx_half_data[port]};
+      next_ctrl = {4'hF, rx_half_ctrl[port]};
       end_id = rx_half_end[port];
       mark_id = rx_half_mark[port];
       rx_half[port] = 1'b0;
     end else begin
-      data_q <= IDLE_WORD;
-      ctrl_q <= 8'hFF;
+      next_data = IDLE_WORD;
+      next_ctrl = 8'hFF;
+    end
+    data_q <= next_data;
+    ctrl_q <= next_ctrl;
+
+    // Frame bytes driven after the delimiter. A control character inside a
+    // frame counts as a byte, since the relay forwards a byte in its lane.
+    for (int i = 0; i < 8; i++) begin
+      lane_byte = next_data[8*i +: 8];
+      if (next_ctrl[i] && lane_byte == CH_START) begin
+        open_frame = by_id.exists(start_id) ? by_id[start_id] : null;
+        open_bytes = -7;
+      end else if (next_ctrl[i] && lane_byte == CH_TERM) begin
+        open_frame = null;
+      end else if (open_frame != null && !(next_ctrl[i] && lane_byte == CH_IDLE)) begin
+        open_bytes++;
+        if (open_bytes > 0) open_frame.bytes_in = open_bytes;
+      end
     end
 
     // frame times

@@ -120,6 +120,7 @@ package rly_tb_pkg;
     real       eighth_ns;
     int        words_taken;
     int        words_total;
+    int        bytes_in;
 
     function new();
       id = 0;
@@ -158,6 +159,7 @@ package rly_tb_pkg;
       eighth_ns = -1.0;
       words_taken = 0;
       words_total = 0;
+      bytes_in = 0;
     endfunction
   endclass
 
@@ -660,14 +662,14 @@ package rly_tb_pkg;
   // ==========================================================================
 
   // Of consecutive frames, at most DIRECT_RUN are followed directly by the
-  // next /S/ unless the hold buffer holds HOLD_HIGH_WORDS or more. The
-  // buffer's flag reaches the transmitter a few transmit cycles late, so a
-  // longer run is accepted while RUN_WAIT_WORDS or more words wait for the
-  // port. The 24 words below the mark cover that delay, and the words in
-  // the transmit FIFO, which the wait also counts, add to the margin.
-  localparam int DIRECT_RUN      = 7;
-  localparam int HOLD_HIGH_WORDS = 224;
-  localparam int RUN_WAIT_WORDS  = HOLD_HIGH_WORDS - 24;
+  // next /S/ while the egress hold buffer does not grow. It grows once it
+  // holds more than GROW_WORDS above its base, the level while an add frame
+  // is taken and the lowest level since.
+  localparam int DIRECT_RUN  = 7;
+  localparam int GROW_WORDS  = 6;
+  localparam int FIFO_WORDS  = 26;
+  localparam int GROW_SLACK  = 4;
+  localparam int SYNC_CYCLES = 4;
 
   int  frames_direct[2] = '{0, 0};
   int  frames_spaced[2] = '{0, 0};
@@ -678,24 +680,71 @@ package rly_tb_pkg;
   real start_margin_min_ns = 1.0e9;
 
   // Words that have entered the relay for a transmit port and not left it
-  // yet. This bounds the words in the transmit FIFO and the hold buffer
-  // from above: a transit frame counts from its first received byte, an
-  // add frame by the words taken, and each until its /T/ has been sent.
+  // yet, from the frame bytes driven on the receive port and the add words
+  // taken, each frame until its /T/ has been sent. This bounds the words in
+  // the hold buffer and the transmit FIFO from above.
   function automatic int tx_backlog_words(int lane);
     int words;
     int bytes;
-    tb_frame f;
     words = 0;
     foreach (transit_q[lane][i]) begin
-      f = transit_q[lane][i];
-      if (!f.started) continue;
-      if (f.ended) bytes = f.length;
-      else bytes = int'((now_ns - f.start_ns) / port_period_ns) * 8 + 16;
+      bytes = transit_q[lane][i].bytes_in;
       if (bytes > MAX_FRAME) bytes = MAX_FRAME;
-      words += (bytes + 7) / 8 + 1;
+      words += (bytes + 7) / 8;
     end
     foreach (add_q[lane][i]) words += add_q[lane][i].words_taken;
     return words;
+  endfunction
+
+  // hold buffer growth, per transmit port
+  int  tx_sent_words[2] = '{0, 0};
+  int  tx_inside[2] = '{0, 0};
+  int  tx_base[2] = '{0, 0};
+  bit  tx_grown[2] = '{1'b0, 1'b0};
+  int  tx_grown_left[2] = '{0, 0};
+
+  function automatic bit add_taking(int lane);
+    foreach (add_q[lane][i]) begin
+      if (add_q[lane][i].started && !add_q[lane][i].ended) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Once a transmit cycle. The backlog less the frame words already sent
+  // holds the hold buffer, the transmit FIFO side and the words ahead of
+  // the merge. Transit words are held once the FIFO side is full, so growth
+  // is counted from the base or FIFO_WORDS, whichever is higher.
+  //
+  // The words outside the buffer swing by up to GROW_SLACK between the base
+  // and a later cycle: 1 that the merge has yet to refill, 2 of a received
+  // /T/ and /S/ that bring the merge nothing, and 1 of reading a core-clock
+  // level once a transmit cycle.
+  //
+  // The buffer's fall to 2 words above its base is within the slack, so
+  // growth lasts until an add frame or a backlog under FIFO_WORDS ends it,
+  // and for SYNC_CYCLES more, since the transmitter reads it through a
+  // synchronizer. After a reset its state is unknown and taken as growing.
+  function automatic void tx_growth_step(int lane);
+    int start_words;
+    tx_inside[lane] = tx_backlog_words(lane) - tx_sent_words[lane];
+    if (tx_grown[lane]) tx_grown_left[lane] = SYNC_CYCLES;
+    else if (tx_grown_left[lane] > 0) tx_grown_left[lane]--;
+    if (!tx_check_on || reset_open) begin
+      tx_base[lane] = tx_inside[lane];
+      tx_grown[lane] = 1'b1;
+    end else if (add_taking(lane)) begin
+      tx_base[lane] = tx_inside[lane];
+      tx_grown[lane] = 1'b0;
+    end else begin
+      if (tx_inside[lane] < tx_base[lane]) tx_base[lane] = tx_inside[lane];
+      start_words = tx_base[lane] > FIFO_WORDS ? tx_base[lane] : FIFO_WORDS;
+      if (tx_inside[lane] < FIFO_WORDS) tx_grown[lane] = 1'b0;
+      else if (tx_inside[lane] - start_words > GROW_WORDS - GROW_SLACK) tx_grown[lane] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit tx_growing(int lane);
+    return tx_grown[lane] || tx_grown_left[lane] > 0;
   endfunction
 
   function automatic string source_name(bit from_add);
