@@ -3516,7 +3516,9 @@ module calendula_rly_tb;
     // frame taken on the idle lane just before the stream, or with the add
     // frame offered a number of core cycles after a lane's first /S/ is
     // driven (+offer_e and +offer_w). +spacing=relay sends the transit as
-    // the relay does, with one idle word after every eighth frame. The
+    // the relay does, with one idle word after every eighth frame. Without
+    // idle words the stream is absorbed only while the hold buffer has
+    // room, so transit frames may lose words once it can be full. The
     // figures give the transit frames lost or changed on each lane, and the
     // time from the first /S/ received to the /S/ of the first frame lost.
     task automatic test_hold_offset();
@@ -3528,6 +3530,7 @@ module calendula_rly_tb;
       string stream;
       int lost[2];
       real first_lost_us;
+      real limit_ns;
       watchdog_ns = OFFSET_FRAMES * 258.0 * 2.56 + 40000.0;
       offer = '{-1, -1};
       void'($value$plusargs("offer_e=%d", offer[0]));
@@ -3542,9 +3545,11 @@ module calendula_rly_tb;
       std_config();
       rx_ppm[0] = -199.96;
       rx_ppm[1] = -199.96;
+      watch_from_here();
 
       for (int lane = 0; lane < 2; lane++) begin
         if (offer[lane] < 0) added[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
+        guard_add[lane] = added[lane];
       end
       for (int lane = 0; lane < 2; lane++) begin
         if (offer[lane] < 0) wait_start(added[lane], 200);
@@ -3555,20 +3560,42 @@ module calendula_rly_tb;
           transit[port].push_back(f);
         end
       end
+      if (spacing == GAP_NONE) begin
+        guard_watch = 1'b1;
+        fork
+          watch_hold_full();
+        join_none
+      end
       fork
-        if (offer[0] >= 0) offer_late(0, transit[0][0], offer[0], added[0]);
-        if (offer[1] >= 0) offer_late(1, transit[1][0], offer[1], added[1]);
+        if (offer[0] >= 0) begin
+          offer_late(0, transit[0][0], offer[0], added[0]);
+          guard_add[0] = added[0];
+        end
+        if (offer[1] >= 0) begin
+          offer_late(1, transit[1][0], offer[1], added[1]);
+          guard_add[1] = added[1];
+        end
       join
+
+      // The drain waits for no frame that may be lost, so the stream is
+      // first given the time to leave.
+      if (spacing == GAP_NONE) begin
+        limit_ns = $realtime + OFFSET_FRAMES * 258.0 * port_period_ns + 10000.0;
+        while ((streams_busy() || transit_q[0].size() > 0 || transit_q[1].size() > 0) && $realtime < limit_ns) begin
+          @(posedge cfg_clk);
+        end
+        guard_watch = 1'b0;
+      end
       drain(OFFSET_FRAMES * 258.0 * port_period_ns + 20000.0, 1'b0, "hold offset");
       check_counters("hold offset", 1'b1);
 
-      // a frame that left intact is marked done
+      // a frame that left intact is done with no words lost
       first_lost_us = -1.0;
       for (int lane = 0; lane < 2; lane++) begin
         lost[lane] = 0;
         foreach (transit[lane][i]) begin
           real at_us;
-          if (transit[lane][i].done) continue;
+          if (transit[lane][i].done && transit[lane][i].words_lost < 0) continue;
           lost[lane]++;
           at_us = (transit[lane][i].start_ns - transit[lane][0].start_ns) / 1000.0;
           if (first_lost_us < 0.0 || at_us < first_lost_us) first_lost_us = at_us;
@@ -3583,28 +3610,31 @@ module calendula_rly_tb;
       $display("FIGURE transit_frames_lost_txe %0d", lost[0]);
       $display("FIGURE transit_frames_lost_txw %0d", lost[1]);
       if (first_lost_us >= 0.0) $display("FIGURE transit_first_loss_us %0.1f", first_lost_us);
+      else $display("FIGURE transit_first_loss_us none");
     endtask
 
     // ========================================================================
     // Test: hold buffer overflow from receive clocks far out of rating
     // ========================================================================
 
-    // Transit words received for a lane, less those sent after its add
-    // frame, bound the hold buffer's words from above. The count takes in
-    // the start and terminate words on both ports, so the bound is taken
-    // as reached four words short of the buffer's size. It also takes in
-    // the words in the transmit FIFO, up to 64, so it is reached early.
-    // From then on, the transit frames whose words may still reach the
-    // merge may lose words.
+    // The words other than idle received for a lane, less those sent other
+    // than its add frame's, bound the hold buffer's words from above. The
+    // add frame's words sent are bounded by its words taken and its /S/ and
+    // /T/ words. The count takes in the start and terminate words on both
+    // ports, so the bound is taken as reached four words short of the
+    // buffer's size. It also takes in the transmit FIFO's words, so it is
+    // reached early. From then on, the transit frames whose words may still
+    // reach the merge may lose words.
     task automatic watch_hold_full();
       longint held;
+      longint sent;
       while (guard_watch) begin
         @(posedge tx_clk);
         for (int lane = 0; lane < 2; lane++) begin
-          if (guard_tx_from[lane] < 0 && guard_add[lane].done) guard_tx_from[lane] = tx_busy_words[lane];
           if (guard_full_ns[lane] >= 0.0) continue;
-          held = rx_busy_words[lane] - guard_rx_from[lane];
-          if (guard_tx_from[lane] >= 0) held -= tx_busy_words[lane] - guard_tx_from[lane];
+          sent = tx_busy_words[lane] - guard_tx_from[lane];
+          if (guard_add[lane] != null && guard_add[lane].started) sent -= guard_add[lane].words_taken + 2;
+          held = rx_busy_words[lane] - guard_rx_from[lane] - (sent > 0 ? sent : 0);
           if (held < HOLD_WORDS - 4) continue;
           now_ns = $realtime;
           guard_full_ns[lane] = now_ns;
@@ -3616,6 +3646,15 @@ module calendula_rly_tb;
         end
       end
     endtask
+
+    function automatic void watch_from_here();
+      for (int lane = 0; lane < 2; lane++) begin
+        guard_rx_from[lane] = rx_busy_words[lane];
+        guard_tx_from[lane] = tx_busy_words[lane];
+        guard_full_ns[lane] = -1.0;
+        guard_add[lane] = null;
+      end
+    endfunction
 
     // A 2048-byte add frame on each idle lane, then back-to-back 2048-byte
     // transit without idle words from receive clocks 10000 ppm fast, 50
@@ -3638,10 +3677,8 @@ module calendula_rly_tb;
       rx_ppm[1] = -GUARD_PPM;
       tx_ppm = 0.0;
 
+      watch_from_here();
       for (int lane = 0; lane < 2; lane++) begin
-        guard_rx_from[lane] = rx_busy_words[lane];
-        guard_tx_from[lane] = -1;
-        guard_full_ns[lane] = -1.0;
         guard_add[lane] = send_add(lane, iq(nocopy_id(), 2048, 0, 0, MAC_OTHER, 8'd1, 1'b0));
       end
       wait_start(guard_add[0], 200);
