@@ -81,7 +81,9 @@ check-switch:
 	$(call run_check,switch,$(PYTHON) scripts/switch_sim.py --out $(CHECKS_BUILD)/switch)
 
 # testbench runs with the receive clocks 200 ppm fast on back-to-back
-# transit behind an add frame, logs kept in hold_offset/
+# transit behind an add frame, nothing lost when spaced as the relay sends
+# it and, without idle words, nothing lost while the hold buffer has room,
+# logs kept in hold_offset/
 check-hold-offset:
 	$(call run_check,hold-offset,$(PYTHON) scripts/hold_offset.py --out $(CHECKS_BUILD)/hold_offset)
 

@@ -18,14 +18,22 @@ RUN_SECONDS = 600
 PERIOD_NS = 0.85334
 LANES = ("txe", "txw")
 
-# 400 back-to-back 2048-byte frames on both lanes, each case a bench run:
-# the add frame taken on the idle lane, offered 0, 100, 400 and 1000 core
-# cycles after the first /S/, and the stream as the relay sends it
+# a 2048-byte frame without idle words takes 258 port words at 200 ppm fast
+FRAME_US = 258 * 2.56e-3 * (1 - 200e-6)
+
+# 400 back-to-back 2048-byte frames on both lanes, each case a bench run,
+# behind an add frame taken on the idle lane or offered 0, 100, 400 and
+# 1000 core cycles after the first /S/. Spaced as the relay sends them the
+# stream loses nothing. Without idle words it is absorbed only while the
+# hold buffer has room, and no frame may be lost within the first 300
+# frames behind an add frame on the idle lane, or 150 behind one offered.
 CASES = {
-    "idle": [],
-    "offer_0_100": ["+offer_e=0", "+offer_w=100"],
-    "offer_400_1000": ["+offer_e=400", "+offer_w=1000"],
-    "relay": ["+spacing=relay"],
+    "relay": (["+spacing=relay"], None),
+    "relay_offer_0_100": (["+spacing=relay", "+offer_e=0", "+offer_w=100"], None),
+    "relay_offer_400_1000": (["+spacing=relay", "+offer_e=400", "+offer_w=1000"], None),
+    "idle": ([], 300),
+    "offer_0_100": (["+offer_e=0", "+offer_w=100"], 150),
+    "offer_400_1000": (["+offer_e=400", "+offer_w=1000"], 150),
 }
 
 
@@ -50,39 +58,51 @@ def main():
         fail(f"no testbench binary at {binary}")
 
     # ---------------------------------------------------------------- run
-    runs = [(name, ["+test=hold_offset", f"+period_ns={PERIOD_NS}", *extra], out / f"hold_offset_{name}.log")
-            for name, extra in CASES.items()]
+    runs = [(name, ["+test=hold_offset", f"+period_ns={PERIOD_NS}", *extra], room,
+             out / f"hold_offset_{name}.log")
+            for name, (extra, room) in CASES.items()]
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        results = list(pool.map(lambda run: sim_models.run_bench(binary, run[1], run[2], RUN_SECONDS), runs))
+        results = list(pool.map(lambda run: sim_models.run_bench(binary, run[1], run[3], RUN_SECONDS), runs))
 
     # ---------------------------------------------------------------- verdict
     problems = []
     lost = {lane: 0 for lane in LANES}
     peaks = {"e": 0, "w": 0}
     first_loss = []
-    for (name, _, log), (code, text, _) in zip(runs, results):
+    first_frames = {}
+    for (name, _, room, log), (code, text, _) in zip(runs, results):
         errors = re.findall(r"^ERROR .*$", text, re.M)
         for line in errors[:5]:
             print(f"{name}: {line}")
         verdicts = re.findall(r"^BENCH (PASS|FAIL)$", text, re.M)
         counts = {lane: re.findall(rf"^FIGURE transit_frames_lost_{lane} (\d+)$", text, re.M) for lane in LANES}
-        loss = re.findall(r"^FIGURE transit_first_loss_us (\S+)$", text, re.M)
+        loss = re.findall(r"^FIGURE transit_first_loss_us (\d+\.\d|none)$", text, re.M)
         case_peaks = sim_models.hold_peaks(text)
         for side, found in case_peaks.items():
             if len(found) != 1:
                 problems.append(f"{name}: hold buffer peak of egress {side} missing or repeated")
             else:
                 peaks[side] = max(peaks[side], found[0])
-        if any(len(found) != 1 for found in counts.values()):
+        if any(len(found) != 1 for found in counts.values()) or len(loss) != 1:
             problems.append(f"{name}: lost-frame figures missing or repeated")
         else:
+            case_lost = {lane: int(counts[lane][0]) for lane in LANES}
             for lane in LANES:
-                lost[lane] += int(counts[lane][0])
-            print(f"{name}: " + ", ".join(f"{counts[lane][0]} lost on {lane}" for lane in LANES)
-                  + (f", first at {loss[0]} us" if loss else "")
-                  + ", hold buffer peaks "
+                lost[lane] += case_lost[lane]
+            line = f"{name}: " + ", ".join(f"{case_lost[lane]} lost on {lane}" for lane in LANES)
+            if (loss[0] == "none") != (sum(case_lost.values()) == 0):
+                problems.append(f"{name}: first loss {loss[0]} against {sum(case_lost.values())} frames lost")
+            elif loss[0] != "none":
+                first_loss.append(float(loss[0]))
+                frames = round(float(loss[0]) / FRAME_US)
+                first_frames[name] = frames
+                line += f", the first at {loss[0]} us ({frames} frames in)"
+                if room is None:
+                    problems.append(f"{name}: {sum(case_lost.values())} transit frames lost from a stream spaced as the relay sends it")
+                elif frames < room:
+                    problems.append(f"{name}: first transit frame lost {frames} frames into the stream, within the first {room}")
+            print(line + ", hold buffer peaks "
                   + " and ".join(str(found[0]) if len(found) == 1 else "missing" for found in case_peaks.values()))
-        first_loss += [float(value) for value in loss]
         if code != 0:
             problems.append(f"{name}: simulator exit code {code}")
         if len(verdicts) != 1:
@@ -91,11 +111,9 @@ def main():
             problems.append(f"{name}: BENCH {verdicts[0]} with {len(errors)} errors (log {log})")
 
     figures = ", ".join(f"{lost[lane]} transit frames lost or changed on {lane}" for lane in LANES)
-    if first_loss:
-        figures += f", first at {min(first_loss):.1f} us into a stream"
+    if first_frames:
+        figures += ", the first loss " + ", ".join(f"{frames} frames into {name}" for name, frames in first_frames.items())
     figures += f" over {len(runs)} cases, hold buffer peaks {peaks['e']} and {peaks['w']} words"
-    if any(lost.values()):
-        problems.append(figures)
     for side, peak in peaks.items():
         if peak > sim_models.HOLD_WORDS:
             problems.append(f"hold buffer of egress {side} at {peak} words, over its {sim_models.HOLD_WORDS}")
