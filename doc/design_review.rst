@@ -11,8 +11,8 @@ finding below was shown by a failing case. Rows R1 to R9 come from the
 first review, S1 to S5 from the review of the revised plan, and C1 to C8
 from the review of the core clock H-tree (sections 10.6 and 11.3 of the
 design specification). Rows F1 to F6 come from simulations of the frozen
-RTL with legal input, and rows G1 and G2 from simulations of the RTL
-mended for them. The F and G findings change the design and the
+RTL with legal input, and rows G1 to G4 from simulations and the
+synthesis of the RTL mended for them. The F and G findings change the design and the
 interface specification. Each R and S finding is fixed in the design
 specification. A C, F or G finding marked open is still a listed miss.
 High marks a case in which frames are lost, corrupted or released at the
@@ -143,11 +143,11 @@ F2    With the receive clock 200 ppm fast the   high      The next frame follows
       since the merge's credit kept the FIFO              received idle words are left out (see
       below the waiver's 12 words, and the                G2)
       hold buffer overran.
-F3    A stream without idle words at 200 ppm    high      Mended with G1 and G2. Such a stream    project check hold-offset
-      gains a word every 12.8 us. After a                 is absorbed while the hold buffer has
-      2048-byte add frame the buffer has no               room (interface specification, section
-      room for them, and the relay's own                  2.2)
-      output is such a stream while it drains.
+F3    A stream without idle words at 200 ppm    high      Mended with G1 to G3. No relay of this  project checks hold-offset
+      gains a word every 12.8 us. After a                 design sends such a stream, and one is  and hold-ring
+      2048-byte add frame the buffer has no               absorbed while the hold buffer has
+      room for them, and the relay's own                  room (interface specification, section
+      output is such a stream while it drains.            2.2)
 F4    A runt whose sequence number byte lies    medium    A frame takes part only if the byte     bench run renumber
       in its FCS advanced its flow's entry.               lies ahead of its FCS
 F5    The residence time, registered a cycle    medium    The link delays are registered with     bench run compensation
@@ -157,21 +157,31 @@ F6    Frames right after a core reset took the  medium    The receivers stay in 
       copy's reset values, and a READ's result            core has its configuration, and the     and resets_min
       changed while its acknowledge crossed.              result loads only while the
                                                           acknowledge is low
-G1    A 2048-byte add frame into transit        high      Transmit FIFO of 32 words, with the     bench run hold (its round
-      spaced as the relay sent it overflowed              merge's credit counted against 32, and  for this case), project
+G1    A 2048-byte add frame into transit        high      Transmit FIFO of 26 words, with the     bench run hold (its round
+      spaced as the relay sent it overflowed              merge's credit counted against 26, and  for this case), project
       the hold buffer at 0 ppm. The count of              the count of section 6 redone for it    check hold-offers
-      section 6 took the words ahead of the               (242 words by the count)
+      section 6 took the words ahead of the               (248 words by the count)
       add frame as sent at the port rate and
       16 add words as unsent, and the peak
       reached 257 words.
-G2    A stream without idle words, as the       high      Frames sent back to back, with an idle  project check hold-offset
+G2    A stream without idle words, as the       high      Frames sent back to back, with an idle  project checks hold-offset
       relay sent it while draining its hold               word kept after at least one frame in   (400 frames at 200 ppm,
-      buffer or under add traffic, overflowed             eight and left out only from 228 held   add frame on an idle lane
-      a downstream relay 200 ppm slower.                  words up (interface specification,      and offered into the
-                                                          section 3.3), and the 32-word transmit  stream, stream spaced as
-                                                          FIFO                                    the relay sends it),
-                                                                                                  bench's transmit spacing
+      buffer or under add traffic, overflowed             eight, left out only while the hold     spaced as the relay sends
+      a downstream relay 200 ppm slower.                  buffer grows (interface                 them) and hold-ring,
+                                                          specification, section 3.3)             bench's transmit spacing
                                                                                                   check
+G3    A relay above its 228-word mark left out  high      The kept idle word is left out only     project check hold-ring
+      its kept idle words and passed a run                while the hold buffer holds more than   (five relays in series,
+      without idle words on, lengthened by                6 words above its base, the level that  each fed by the one
+      about 110 frames. Four relays at +100               the relay's own add frame left          before, clocks at the
+      ppm, each taking one add frame, sent                (design specification, section 6), so   extremes of section 2.2)
+      about 350 such frames, and a fifth                  its own add frames cost the relays
+      relay 200 ppm slow overflowed.                      downstream no idle word
+G4    The 32-word transmit FIFOs of G1 took     high      Transmit FIFO of 26 rows of 66 bits,    project check
+      the netlist to 54.6 % starting                      receive FIFO of 8 words, and the        utilization-floorplan
+      utilization on the outline frozen with              floorplan on the frozen outline         (run r26)
+      the RTL, against the specification's                (design specification, section 11.4)
+      53 %.
 ====  ========================================  ========  ======================================  ==========================
 
 2 Status of the covering runs

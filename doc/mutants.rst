@@ -2,16 +2,14 @@
 Bench mutant survivors
 ======================
 
-The bench reaches 99.4 % of the RTL's lines (2,342 of 2,357) and 98.5 % of its
-branches (880 of 893). It catches 28 of 30 drawn mutants and 15 of 20 in
-control logic, against bars of 26 and 14. Two of the earlier survivors are now
-caught. The registers run shifts random bits through every scan chain, and the
-switch run places six switches to 10G on the split compensation field of
-tagged delay frames. The seven that remain are listed below, each with its
-reason. Four of them are equivalent to the design for every reset that the
-specification allows, as argued after the table. Figures are from
-``signoff run --only bench,coverage,mutants`` on the testbench of this
-commit.
+The bench reaches 99.3 % of the RTL's lines (2,383 of 2,400) and 98.5 % of its
+branches (907 of 921). It catches 27 of 30 drawn mutants, and the sign-off
+command proves one more equivalent, and 15 of 20 in control logic with one set
+aside, against bars of 26 and 14. The eight that survive are listed below,
+each with its reason. Four of them are equivalent to the design for every
+reset that the specification allows, as argued after the table. Figures are from ``signoff run --only
+lock,design,bench,coverage,mutants`` on the testbench and RTL of commit
+3f46f19.
 
 .. list-table::
    :header-rows: 1
@@ -21,15 +19,15 @@ commit.
      - Place
      - Status
      - Run, or why no test at the ports sees it
-   * - 15
-     - ``scan_out = scan_in & scan_mode``, bit 11 of ``scan_in`` stuck at 0
-     - caught
-     - ``test=registers``, where scan_out[11] never returns scan_in[11] in the shift
-   * - 20
+   * - 1
+     - ``tx_front_e`` start threshold, bit 5 of ``held`` stuck at 0
+     - survives
+     - ``held`` counts at most 27 words outside a FIFO clear, so only a clear's stale pointers could set bit 5
+   * - 21
      - ``sram_sp`` of release bank 0, read register load stuck on
      - equivalent
      - every reader of bank 0 takes its data in the cycle after ``read_done``, when both versions load the same word
-   * - 22
+   * - 23
      - transmit reset synchronizer, second stage never reset
      - survives
      - the transmit ports go to /I/ one ``tx_clk`` edge later, and the specification gives no count of edges for that
@@ -41,10 +39,6 @@ commit.
      - ``rel_sched`` ``take_last`` reset to 1
      - equivalent
      - the first pick after reset is held off in a cycle in which no chain head can be ready yet
-   * - 100
-     - ``rw_ingress_w`` tag byte freeze inverted
-     - caught
-     - ``test=switch``, where the split field's two words reach the core in consecutive cycles after a clock stop
    * - 102
      - ``rel_copy`` lane 0, record index after the drain leaves record 0
      - survives
@@ -58,6 +52,9 @@ commit.
      - equivalent
      - the one extra pulse reaches the counter while the counter is still held in reset
 
+Mutant 12 of this draw, ``after_row[3]`` of the release chain of queue 7, is
+the one that an earlier draw left surviving, and the workload run now catches
+it.
 
 Notation
 --------
@@ -71,7 +68,19 @@ for any pulse on ``core_rst_n``, and the specified minimum of 1 us gives b − a
 above 460 at 10G. A register written ``if (rst)`` takes its reset value at edge
 k when R(k − 1) = 1.
 
-20, bank 0 read register
+1, transmit start threshold
+---------------------------
+
+``held`` is ``rd_level`` plus ``head_valid``. The merge's credit keeps the
+transmit FIFO and the words on their way to it below 26, so outside a clear
+``rd_level`` is at most 26 and ``held`` at most 27, whose bit 5 is 0. Only
+while a side of the FIFO is cleared can the pointers jump, and then
+``rd_level`` may read a larger value for a cycle or two, in which the
+transmitter is being reset or flushed and the words it sends are those of an
+aborted frame. No run of the bench makes the start decision differ there,
+and this is not argued to be equivalent.
+
+21, bank 0 read register
 ------------------------
 
 A request to bank 0 in cycle c (a release read from ``read_hot_n[0]``, or a
@@ -90,7 +99,7 @@ data, often the macro's undefined output, and nothing reads it. An
 instrumented copy of the bench, kept out of the repository, checked this over
 all twelve runs and found no exception in about 2,500 uses.
 
-22, transmit reset synchronizer
+23, transmit reset synchronizer
 -------------------------------
 
 With ``sync_q1`` never reset, ``tx_rst_n_s`` falls at the first ``tx_clk`` edge
