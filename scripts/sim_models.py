@@ -177,7 +177,7 @@ def run_tool(command, log=None, timeout=600, cwd=ROOT):
 
 # Verilator build of a bench over the RTL with the kit's models; the
 # binary is out/obj/NAME.
-def verilator_build(out, top, name, rtl, sources, include=(), jobs=3, timeout=900):
+def verilator_build(out, top, name, rtl, sources, include=(), jobs=3, timeout=900, options=()):
     for path in rtl + sources:
         if not Path(path).is_file():
             fail(f"missing source {path}")
@@ -186,7 +186,7 @@ def verilator_build(out, top, name, rtl, sources, include=(), jobs=3, timeout=90
     wrappers = cell_wrappers(rtl, out / "models/cell_variants.v")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
-               "-j", str(jobs), "--top-module", top, "-Mdir", str(out / "obj"), "-o", name,
+               "-j", str(jobs), "--top-module", top, "-Mdir", str(out / "obj"), "-o", name, *options,
                *[f"-I{path}" for path in include],
                *rtl, *sources, *macros, *cells, wrappers]
     log = out / "build.log"
