@@ -8,7 +8,7 @@ OPENROAD      ?= openroad -no_init -exit
 RESET_NETLIST ?= $(BUILD)/final.v
 
 PROJECT_CHECKS := utilization-floorplan utilization-final slvt-share clock-tree \
-                  latency switch hold-offset hold-offers switch-netlist reset-x scan
+                  latency switch hold-offset hold-offers hold-ring switch-netlist reset-x scan
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 
@@ -91,6 +91,11 @@ check-hold-offset:
 # logs kept in hold_offers/
 check-hold-offers:
 	$(call run_check,hold-offers,$(PYTHON) scripts/hold_offers.py --out $(CHECKS_BUILD)/hold_offers)
+
+# five relays in series on the eastbound lane, port clocks 100 ppm off,
+# add frames offered into line-rate transit, logs kept in hold_ring/
+check-hold-ring:
+	$(call run_check,hold-ring,$(PYTHON) scripts/hold_ring.py --out $(CHECKS_BUILD)/hold_ring)
 
 # routed switch, test mux and core clock tree at SS and FF, with delays
 # written from final.odb and its SPEFs
