@@ -411,8 +411,14 @@ An add frame starts only at a transit frame boundary, only when the
 transit hold buffer is empty, only when the transmit FIFO and the words
 on their way to it hold 11 words or fewer, and, behind another add
 frame, only once every word of that frame has reached the transmit FIFO.
-Transit words that arrive while an add frame is taken are held in the
-256-word hold buffer and drain ahead of any later add frame. A transit
+An add frame whose ``sop`` word has been taken waits for these conditions
+with ``ready`` low, and transit frames pass it meanwhile. While the
+received stream brings no idle words beyond those that the transmitter
+keeps, as at a relay whose transmit clock is slower than that of the relay
+before it, the transmit FIFO stays above 11 words and the add frame waits
+until the stream brings more. Transit words that arrive once an add frame
+has started are held in the 256-word hold buffer and drain ahead of any
+later add frame. A transit
 word that finds the hold buffer full is discarded, and the frame that
 loses it leaves with an inverted FCS. The buffer does not fill on the
 streams that section 2.2 gives as absorbed. ``ready`` depends on no input
@@ -598,9 +604,11 @@ Both lanes copy into one queue at once  Each copy fills its own rows. Each frame
                                         intact, and each lane's frames leave in arrival order.
 Copy write and release read on a bank   The read goes first, and the write waits in its copy
                                         queue. A read never waits.
-Add frame and transit frame             A transit frame in progress finishes first. Transit words
-                                        arriving during an add frame wait in the hold buffer, and
-                                        leave in order before any later add frame.
+Add frame and transit frame             A transit frame in progress finishes first, and transit
+                                        frames pass a waiting add frame until it can start (4.7).
+                                        Transit words arriving during an add frame wait in the
+                                        hold buffer, and leave in order before any later add
+                                        frame.
 Register write and traffic using it     Each frame sees the old or the new value, whole.
 Sequence command and frame on an entry  The frame's lookup is done first, then the command.
 Two due queues                          Round-robin, one frame at a time.
