@@ -9,7 +9,7 @@ aside, against bars of 26 and 14. The eight that survive are listed below,
 each with its reason. Four of them are equivalent to the design for every
 reset that the specification allows, as argued after the table. Figures are from ``signoff run --only
 lock,design,bench,coverage,mutants`` on the testbench and RTL of commit
-3f46f19.
+da7ae81.
 
 .. list-table::
    :header-rows: 1
