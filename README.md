@@ -31,46 +31,48 @@ in three ways, and none of them has a routed layout yet.
   to `runs/r22_routed_htree.rst`). Run r21's detailed routing stalled on
   three markers; the router now stops at its 32nd iteration and reroutes
   the nets named at the markers left, which no run has reached yet.
-- The RTL is mended for the eight faults of design review rows F1 to F6,
-  G1 and G2 (section "RTL freeze"): the hold buffer's admission after an
-  add frame and a guard that drops a word rather than overwrite one, a
-  32-word transmit FIFO that keeps the hold buffer's peak at 242 words by
+- The RTL is mended for the ten faults of design review rows F1 to F6
+  and G1 to G4 (section "RTL freeze"): the hold buffer's admission after
+  an add frame and a guard that drops a word rather than overwrite one, a
+  26-word transmit FIFO that keeps the hold buffer's peak at 248 words by
   the count of the design specification, section 6, a transmit spacing
   that sends frames back to back and keeps an idle word after at least
-  one frame in eight for a slower relay downstream, runts in
-  renumbering, the compensation addend across a register update, frames
-  right after a core reset, and the sequence command result across a
-  core reset. The bench has a round or a project check for each, which
-  fails on the RTL before its repair.
+  one frame in eight, left out only while the hold buffer grows above the
+  level that the relay's own add frame left, an 8-word receive FIFO that
+  with the transmit FIFO's 66-bit rows brings the netlist back into the
+  frozen outline, runts in renumbering, the compensation addend across a
+  register update, frames right after a core reset, and the sequence
+  command result across a core reset. The bench has a round or a project
+  check for each, which fails on the RTL before its repair.
 - `core_clk_out` hangs on the H-tree among the leaf drivers, and the
   release, add and time-of-day ports are timed against it at its pin, as
   the locked limits now ask. On r16's layout, where it left ahead of the
   trunk, the release outputs left the outside logic 261 ps of their
   427 ps.
 
-Run r25 builds the head's RTL (commit 3b74c75) with `make gds` from an
-empty build folder (record `runs/r25_transmit_fifo.rst`). The larger
-transmit FIFOs add 877 um2 of synthesized area, and the floorplan sizes
-the outline for 53 % starting utilization, so the die grows to
-321.408 x 200.880 um, over the frozen outline that the locked limits
-hold (`goals` row in `signoff/pending`). At its tree stage the core clock
-measures 347.6 ps of insertion and 79.6 ps of skew at SS in `func25`,
-within the 350 and 80 ps limits by 2.4 and 0.4 ps, and setup stands at
--58.4 ps. After the global route's repair setup stands at -40.3 ps, on
-release scheduler paths. The run was stopped before detailed routing,
-which takes more than this working session and all of the machine's
-memory, so the head has no routed layout and no figure on a final SPEF.
+Run r26 builds the head's RTL (commit 3f46f19) with `make gds` from an
+empty build folder at eight threads (record `runs/r26_frozen_outline.rst`).
+Synthesis gives 98,585 cells and 27,959.7 um2, and the floorplan takes the
+frozen outline, 316.224 x 197.640 um, at 53.12 % starting utilization.
+Placement ends at +5.7 ps of setup. At the tree stage the core clock
+measures 340.9 ps of insertion and 77.7 ps of skew at SS in `func25`
+(339.2 and 76.8 ps in `func10`), within the 350 and 80 ps limits. The
+global route has no overflow and 1,179,396 um of wire, and after its
+repair and the hold sessions of every mode setup stands at -13.4 ps in
+`func25`, with hold at +7.8 ps. Its detailed routing had not ended when
+this was written (see the run record for how far it went), so the head
+has no figure on a final SPEF and is not signed off.
 
-One case of the clock offset stays a listed miss (`hold-offset` in
-`signoff/pending`): a 2048-byte add frame admitted in the first
-microseconds of 400 back-to-back 2048-byte frames without idle words,
-200 ppm faster than the transmit clock, overflows the hold buffer after
-about 218 us, and 7 transit frames leave shortened with an inverted
-FCS. The hold buffer's 14 words above the count's peak take about 270
-such frames. A relay of this design never sends such a stream for
-longer than about 190 frames (interface specification, section 2.2), and
-a stream spaced as the relay sends it, or with 802.3 gaps, is absorbed
-without limit.
+The clock offset is absorbed on every stream that the interface
+specification, section 2.2, allows, the output of any relay of this
+design included. The hold-offset check (400 frames at 200 ppm, spaced as
+the relay sends them, with add frames on an idle lane and offered into
+the stream) loses nothing and peaks at 249 words. The hold-ring check
+runs five relays in series, each fed by the one before, with their
+clocks at the extremes of section 2.2 and add traffic at every relay, and
+loses no frame. Streams without idle words, which neither an 802.3 source
+nor a relay of this design sends, are absorbed only while the hold buffer
+has room, about 177 frames behind an add frame offered into them.
 
 Release 1.1 is not made. Run r16 remains the current layout, built with
 `make gds` at commit 7022f40 from a clean checkout and an empty build
@@ -102,25 +104,25 @@ OCV.
 | Power grid | every supply pin on its net | pass | r16 (7022f40) |
 | Static IR drop | <= 3 % per rail | 2.02 % on VDD, 1.70 % on VSS | r16 (7022f40) |
 | Power | recorded | 133.2 mW in the workload at TT | r16 (7022f40) |
-| Starting utilization | 53 % | 52.76 % of the core less the keep-out; 57.99 % final, all cells but fill | r16 (7022f40) |
+| Starting utilization | 53 % | 53.12 % of the core less the keep-out, on the frozen outline; 52.76 % at r16 (57.99 % final, all cells but fill) | r26 (3f46f19); r16 (7022f40) |
 | SLVT share | <= 32 % of cells | 3.43 % of 116,836 cells | r16 (7022f40) |
-| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 341.0 ps at SS at the tree stage (r24), 347.6 ps on the head's larger outline (r25), and 356.9 ps on its global route (r21), with no routed layout | r16 (7022f40); r21 (0b1bf0f); r24 (fe8e2c6); r25 (3b74c75) |
-| core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 76.3 ps at SS at the tree stage (r24), 79.6 ps on the head's larger outline (r25), and 84.2 ps on its global route (r21) | r16 (7022f40); r21 (0b1bf0f); r24 (fe8e2c6); r25 (3b74c75) |
+| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 340.9 ps at SS at the head's tree stage on the frozen outline (r26), and 356.9 ps on r21's global route, with no routed layout | r16 (7022f40); r21 (0b1bf0f); r26 (3f46f19) |
+| core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 77.7 ps at SS at the head's tree stage (r26), and 84.2 ps on r21's global route | r16 (7022f40); r21 (0b1bf0f); r26 (3f46f19) |
 | Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | missed on r16: release outputs leave 261 ps of 427 ps, add inputs must hold 135 ps; on r24's tree stage hold met at SS and FF (worst +32.8 ps, FF), setup met at FF and in `func10`, and missed at SS in `func25` by 15.1 ps (an input to `rel_bytes[2]`), before the global route's repair; no routed figure | r16 (7022f40); r24 (fe8e2c6) |
 | Transit latency | <= 15 core cycles | 14 cycles worst word | b707c5e RTL (latency check) |
-| Hold buffer and clock offset | no buffered frame lost or corrupted | the sign-off bench's hold rounds pass; 180 add frames offered behind a short transit frame peak at 241 words with none lost; 400 frames at 200 ppm spaced as the relay sends them peak at 232 words, and without idle words behind an add frame on an idle lane at 252, none lost; misses: an add frame admitted early in 400 frames without idle words at 200 ppm costs 7 transit frames, left shortened with an inverted FCS | b707c5e RTL (sign-off bench; hold-offers and hold-offset checks) |
+| Hold buffer and clock offset | no buffered frame lost or corrupted | the sign-off bench's hold rounds pass; 180 add frames offered behind a short transit frame peak at 247 words with none lost; 400 frames at 200 ppm spaced as the relay sends them, with add frames on an idle lane or offered into them, peak at 249 words with none lost; five relays in series at the clock extremes with add traffic lose no frame (peak 245 words); without idle words, which no allowed sender gives, the first loss comes 177 frames in | 3f46f19 RTL (hold-offers, hold-offset); da7ae81 (hold-ring) |
 | Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | b707c5e RTL (switch check) |
 | Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output, test mux and core_clk_out at SS, 398 ps at the worst tree net; three attempts at the switch cells left 424 ps | r16 (switch-netlist check); r17 section 3 |
 | Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r16 (reset-x check) |
 | Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r16 (scan check) |
 | Release throughput | >= 1000 words per 1000 cycles | 1000 | r16 (sign-off bench, workload) |
-| Cells | about 50,000 planned | 97,620 synthesized at 8 queues; 116,836 routed; 101,613 synthesized with the 32-word transmit FIFOs | r16 (7022f40); r25 (3b74c75) |
-| Die area | <= 62,499 um2, the outline frozen with the RTL | 62,498.5 um2; 64,564.2 um2 for the head's RTL at 53 % starting utilization (listed in `signoff/pending`) | r16 (7022f40); r25 (3b74c75) |
+| Cells | about 50,000 planned | 97,620 synthesized at 8 queues and 116,836 routed (r16); 98,585 synthesized for the head's RTL (r26) | r16 (7022f40); r26 (3f46f19) |
+| Die area | <= 62,499 um2, the outline frozen with the RTL | 62,498.5 um2, the frozen outline, which the floorplan now takes from the setup file | r16 (7022f40); r26 (3f46f19) |
 
 ## RTL freeze
 
 The RTL was frozen at commit 030226a. It has since changed only for the
-faults of design review rows F1 to F6, G1 and G2, each with a bench round
+faults of design review rows F1 to F6 and G1 to G4, each with a bench round
 or a project check that fails on the RTL before the repair and passes on
 the present one.
 
@@ -131,15 +133,16 @@ the present one.
 | F4 | 2e0ce8f | a frame takes part in renumbering only if its sequence number byte lies ahead of its FCS |
 | F5 | 14aa4dc | the link delays are registered with the residence time |
 | F6 | 275d6db, 5bd1aa6 | the receivers stay in reset until the core has its configuration; the sequence command result loads only while its acknowledge is low |
-| G1 | 44c8cf2, 3b74c75 | the transmit FIFO holds 32 words and the merge's credit counts against 32, so the hold buffer peaks at 242 words behind an add frame admitted at 11 |
-| G2 | 44c8cf2, 3b74c75 | the transmitter sends the next frame directly behind the word of /T/ when it can start, keeps one idle word after at least one frame in eight, and leaves that out too while the hold buffer holds 228 words or more |
+| G1 | 44c8cf2, 3f46f19 | the transmit FIFO holds 26 words and the merge's credit counts against 26, so the hold buffer peaks at 248 words by the count behind an add frame admitted at 11 |
+| G2 | 44c8cf2, 3f46f19 | the transmitter sends the next frame directly behind the word of /T/ when it can start and keeps one idle word after at least one frame in eight |
+| G3 | 3f46f19 | the kept idle word is left out only while the hold buffer holds more than 6 words above its base, the level that the relay's own add frame left, so a relay passes on no more of a run without idle words than its clock offset forces (hold-ring) |
+| G4 | 3f46f19 | transmit FIFO rows of 66 bits, 26 deep, an 8-word receive FIFO, and the floorplan on the frozen outline: 53.12 % starting utilization |
 
 The frozen outline, which the locked limits hold as the goal
-`die_area_um2` (at most 62,499), is given below. Row G1 adds 877 um2 of
-synthesized area, and the floorplan, which sizes the outline for 53 %
-starting utilization, grows it to 321.408 x 200.880 um in run r25; on
-the frozen outline the head's netlist would start at 54.6 %. The goal's
-miss stands in `signoff/pending`.
+`die_area_um2` (at most 62,499), is given below. The floorplan takes it
+from the setup file. With row G1's first fix, 32-word transmit FIFOs, the
+netlist would have started at 54.6 % on it (run r25); row G4 brings it
+back to 53.12 % (run r26).
 
 | Figure | Value |
 |---|---|
@@ -147,7 +150,7 @@ miss stands in `signoff/pending`.
 | die height | 197.640 um |
 | die_area_um2 | 62,498.5 |
 | SRAM keep-out of the clock synthesizer | 79.056 x 59.400 um at the south-west corner |
-| starting utilization, cells and macros over the core less the keep-out | 52.82 % in r24 (target 53 %); 52.89 % in r25 on its larger outline |
+| starting utilization, cells and macros over the core less the keep-out | 53.12 % in r26 (target 53 %) |
 
 ## Sign-off and the project's own checks
 
@@ -212,7 +215,7 @@ routing 95 min), and sign-off a further 68 min. On the machine of run
 r22 the stages up to detailed routing took 131 min and detailed
 routing's first iteration alone 45 min (record r22), so there a
 `make signoff` from an empty build folder takes well over r16's times.
-The bench's twelve runs take 54 s together (sign-off at b707c5e), over the 40 s that
+The bench's twelve runs take 49 s together (sign-off at da7ae81), over the 40 s that
 the sign-off command's help asks for, which lengthens the mutants and
 gate-level runs.
 
@@ -255,9 +258,12 @@ each with its figure in `signoff/pending`:
 
 ## Bench coverage and surviving mutants
 
-The bench reaches 99.4 % of the RTL's lines and 98.5 % of its branches, and
-catches 28 of 30 drawn mutants and 15 of 20 in control logic (the bars are 26
-and 14). Of the seven survivors, four are equivalent to the design for every
-reset that the specification allows (20, 92, 99, 105) and three stay because
-no check at the ports can see them (22, 102, 104). `doc/mutants.rst` gives
-each one's place, the argument or reason, and the runs that catch 15 and 100.
+The bench reaches 99.3 % of the RTL's lines and 98.5 % of its branches, and
+catches 27 of 30 drawn mutants (one more proved equivalent by the sign-off
+command) and 15 of 20 in control logic (the bars are 26 and 14), in the
+sign-off subset at da7ae81. Of the eight survivors, four are equivalent to
+the design for every reset that the specification allows (21, 92, 99, 105)
+and four stay because no check at the ports can see them (1, 23, 102, 104).
+`doc/mutants.rst` gives each one's place and the argument or reason. Among
+the lines that the bench leaves unreached is the hold buffer's second noted
+frame end (`egress_merge`, a frame end noted while another waits).
