@@ -68,6 +68,7 @@ r23    9497317     cts       -41.1     -0.54        -         -95.2     -       
 r24    fe8e2c6     droute    -5.6      -0.09        -         -         0         5,912  27,842     RTL repairs and forwarded clock (22)
 r25s   89407b6     place     -         -            -         -         -         -      30,411     64-word transmit FIFOs, synthesis (23)
 r25    3b74c75     groute    -40.3     -1.63        -         -         0         -      28,719     32-word transmit FIFOs and spacing (24)
+r26    3f46f19     groute    -13.4     -0.12        +7.8      -         0         -      27,998     growth rule, frozen outline (25)
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 
 The numbers in the Record column refer to the notes below.
@@ -146,6 +147,9 @@ third when the session ended. Recorded in ``r24_repairs_forwarded_clock``.
 FIFO. Recorded in ``r25_transmit_fifo``.
 (24) The global route's figures after its repair; stopped as detailed
 routing began. Recorded in ``r25_transmit_fifo``.
+(25) The global route's figures after its repair and the hold sessions
+of every mode (TNS before those sessions). Recorded in
+``r26_frozen_outline``, which gives how far detailed routing went.
 
 2 Records
 =========
@@ -172,4 +176,5 @@ routing began. Recorded in ``r25_transmit_fifo``.
    r22_routed_htree
    r24_repairs_forwarded_clock
    r25_transmit_fifo
+   r26_frozen_outline
    switching_record
