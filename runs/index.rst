@@ -149,7 +149,8 @@ FIFO. Recorded in ``r25_transmit_fifo``.
 routing began. Recorded in ``r25_transmit_fifo``.
 (25) The global route's figures after its repair and the hold sessions
 of every mode (TNS before those sessions). Recorded in
-``r26_frozen_outline``, which gives how far detailed routing went.
+``r26_frozen_outline``. Stopped in detailed routing's first
+optimization iteration, after a first pass with 35,885 violations.
 
 2 Records
 =========

@@ -112,13 +112,23 @@ shift         +4.5 ps       +245.5 ps
 func10        +15.0 ps      -
 ============  ============  ============
 
-Detailed routing began at 20:35 on the run's machine clock. What it
-reached is given in section 4.
+Detailed routing's first pass ended after 40.5 min with 35,885
+violations, at a peak of 45.2 GB of the machine's 47 GB:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 35885.
+   [INFO DRT-0267] cpu time = 05:05:09, elapsed time = 00:40:32, memory = 44048.70 (MB), peak = 45224.12 (MB)
+
+The run was stopped 5 minutes into the first optimization iteration,
+since the remaining iterations would not have ended within the working
+session and the memory left (1 GB) put the simulations beside it at
+risk. No routed database was saved.
 
 4 Not done
 ==========
 
-The run has no routed figures when this record was written, and nothing
+The run has no routed figures, and nothing
 of it has been through sign-off: slack on a final SPEF, the clock limits
 on the routed tree, DRC, LVS and IR drop are unknown for the head's RTL.
 The -13.4 ps of setup at the global route was not traced to its paths in

@@ -59,9 +59,10 @@ measures 340.9 ps of insertion and 77.7 ps of skew at SS in `func25`
 (339.2 and 76.8 ps in `func10`), within the 350 and 80 ps limits. The
 global route has no overflow and 1,179,396 um of wire, and after its
 repair and the hold sessions of every mode setup stands at -13.4 ps in
-`func25`, with hold at +7.8 ps. Its detailed routing had not ended when
-this was written (see the run record for how far it went), so the head
-has no figure on a final SPEF and is not signed off.
+`func25`, with hold at +7.8 ps. Detailed routing's first pass ended
+with 35,885 violations at a peak of 45.2 GB, and the run was stopped in
+the next iteration, so the head has no routed layout, no figure on a
+final SPEF, and is not signed off.
 
 The clock offset is absorbed on every stream that the interface
 specification, section 2.2, allows, the output of any relay of this
