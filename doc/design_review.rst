@@ -170,11 +170,12 @@ G2    A stream without idle words, as the       high      Frames sent back to ba
       a downstream relay 200 ppm slower.                  buffer grows (interface                 them) and hold-ring,
                                                           specification, section 3.3)             bench's transmit spacing
                                                                                                   check
-G3    A relay above its 228-word mark left out  high      The kept idle word is left out only     project check hold-ring
-      its kept idle words and passed a run                while the hold buffer holds more than   (five relays in series,
-      without idle words on, lengthened by                6 words above its base, the level that  each fed by the one
-      about 110 frames. Four relays at +100               the relay's own add frame left          before, clocks at the
-      ppm, each taking one add frame, sent                (design specification, section 6), so   extremes of section 2.2)
+G3    A relay above its 228-word mark left out  high      The kept idle word is left out only     project checks hold-offset
+      its kept idle words and passed a run                while the hold buffer holds more than   (bench's spacing check,
+      without idle words on, lengthened by                6 words above its base, the level that  which fails the mark) and
+      about 110 frames. Four relays at +100               the relay's own add frame left          hold-ring (five relays,
+      ppm, each taking one add frame, sent                (design specification, section 6), so   no loss; no case loses
+                                                                                                  frames on the old RTL)
       about 350 such frames, and a fifth                  its own add frames cost the relays
       relay 200 ppm slow overflowed.                      downstream no idle word
 G4    The 32-word transmit FIFOs of G1 took     high      Transmit FIFO of 26 rows of 66 bits,    project check

@@ -136,7 +136,7 @@ the present one.
 | F6 | 275d6db, 5bd1aa6 | the receivers stay in reset until the core has its configuration; the sequence command result loads only while its acknowledge is low |
 | G1 | 44c8cf2, 3f46f19 | the transmit FIFO holds 26 words and the merge's credit counts against 26, so the hold buffer peaks at 248 words by the count behind an add frame admitted at 11 |
 | G2 | 44c8cf2, 3f46f19 | the transmitter sends the next frame directly behind the word of /T/ when it can start and keeps one idle word after at least one frame in eight |
-| G3 | 3f46f19 | the kept idle word is left out only while the hold buffer holds more than 6 words above its base, the level that the relay's own add frame left, so a relay passes on no more of a run without idle words than its clock offset forces (hold-ring) |
+| G3 | 3f46f19 | the kept idle word is left out only while the hold buffer holds more than 6 words above its base, the level that the relay's own add frame left, so a relay passes on no more of a run without idle words than its clock offset forces (the bench's spacing check in hold-offset fails an RTL with the old mark; hold-ring loses nothing on either RTL, so it does not show the fault) |
 | G4 | 3f46f19 | transmit FIFO rows of 66 bits, 26 deep, an 8-word receive FIFO, and the floorplan on the frozen outline: 53.12 % starting utilization |
 
 The frozen outline, which the locked limits hold as the goal
