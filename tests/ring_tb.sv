@@ -32,6 +32,7 @@ module ring_tb;
   int  add_bytes     = 2048;
   bit  add_flood     = 1'b0;
   real source_ppm    = 0.0;
+  bit  relay_spacing = 1'b0;
   real tx_ppm [RELAYS_MAX];
   real offer_ns [int][$];
   int  corrupt_link  = -1;
@@ -377,7 +378,9 @@ module ring_tb;
 
   // One byte a stream entry, bit 8 set for a control character. Gaps keep
   // 12 bytes on average with the deficit idle count, so that every /S/ lands
-  // in lane 0 or lane 4.
+  // in lane 0 or lane 4. With relay_spacing the source sends as a relay
+  // does, the next /S/ in lane 0 of the word after /T/ and one idle word
+  // after every eighth frame.
   logic [8:0]  stream[$];
   longint      stream_bytes = 0;
   int          deficit      = 0;
@@ -405,13 +408,18 @@ module ring_tb;
     foreach (frame[i]) stream.push_back({1'b0, frame[i]});
     stream_bytes += 8 + frame.size();
 
-    rest = int'((stream_bytes + 12) % 4);
-    if (deficit + rest <= 3) begin
-      gap = 12 - rest;
-      deficit += rest;
+    if (relay_spacing) begin
+      gap = 8 - int'(stream_bytes % 8);
+      if (source_sent % 8 == 0) gap += 8;
     end else begin
-      gap = 16 - rest;
-      deficit -= 4 - rest;
+      rest = int'((stream_bytes + 12) % 4);
+      if (deficit + rest <= 3) begin
+        gap = 12 - rest;
+        deficit += rest;
+      end else begin
+        gap = 16 - rest;
+        deficit -= 4 - rest;
+      end
     end
     stream.push_back({1'b1, CH_END});
     for (int i = 1; i < gap; i++) stream.push_back({1'b1, CH_IDLE});
@@ -618,6 +626,7 @@ module ring_tb;
     int     add_word     = 0;
     int     add_offered  = 0;
     real    add_start_ns = 0.0;
+    real    add_offer_ns = -1.0;
 
     function automatic void drive_add_word();
       logic [63:0] word;
@@ -646,6 +655,11 @@ module ring_tb;
         end
         if (add_eop) begin
           if ($realtime - add_start_ns > add_wait_ns[i]) add_wait_ns[i] = $realtime - add_start_ns;
+          if (add_offer_ns >= 0.0) begin
+            $display("ADD relay %0d frame %0d offered at %0.3f us, sop taken at %0.3f us, eop at %0.3f us", LINK,
+                     add_offered - 1, add_offer_ns / 1000.0, (add_start_ns - traffic_ns) / 1000.0,
+                     ($realtime - traffic_ns) / 1000.0);
+          end
           idle = 1'b1;
         end else begin
           add_word++;
@@ -654,7 +668,7 @@ module ring_tb;
       end
       if (idle) begin
         due = offer_ns[i].size() > 0 && source_on && $realtime >= traffic_ns + offer_ns[i][0];
-        if (due) void'(offer_ns[i].pop_front());
+        add_offer_ns = due ? offer_ns[i].pop_front() : -1.0;
         if (due || (add_flood && source_on && !source_done)) begin
           add_frame = make_frame(LINK, add_offered, add_bytes);
           add_offered++;
@@ -756,6 +770,7 @@ module ring_tb;
     void'($value$plusargs("limit_us=%f", limit_us));
     void'($value$plusargs("port_step_ns=%f", port_step));
     if ($test$plusargs("add_flood")) add_flood = 1'b1;
+    if ($test$plusargs("relay_spacing")) relay_spacing = 1'b1;
     if (relays < 1 || relays > RELAYS_MAX) begin
       $display("ERROR +relays=%0d outside 1 to %0d", relays, RELAYS_MAX);
       return 1'b0;
@@ -783,6 +798,8 @@ module ring_tb;
     for (int i = 0; i < relays; i++) text = {text, $sformatf(" %0.1f", tx_ppm[i])};
     $display("RUN relays %0d, %0d frames of %0d bytes, source %0.1f ppm, transmit%s ppm", relays, frames, frame_bytes,
              source_ppm, text);
+    $display("RUN source spaced as %s, port clocks %0.3f ns apart", relay_spacing ? "a relay sends" : "802.3 gives",
+             port_step);
     if (add_flood) $display("RUN add frames of %0d bytes without end", add_bytes);
     else $display("RUN add frames of %0d bytes at the offers given", add_bytes);
     return errors == 0;
