@@ -30,7 +30,10 @@ BUILD_OPTIONS = ["-MAKEFLAGS", "OPT_FAST=-O3"]
 
 # ---------------------------------------------------------------- cases
 # transmit clock of each relay in ppm, and its add traffic: one 2048-byte
-# frame offered at each time in us, or frames back to back without end
+# frame offered at each time in us, or frames back to back without end.
+# The source's gaps average 12 bytes as 802.3 gives, or with relay
+# spacing follow the relay's own rule of an idle word after every eighth
+# frame.
 def alternating(relays, first):
     return [first if k % 2 == 0 else -first for k in range(relays)]
 
@@ -39,11 +42,36 @@ def offers(relays):
     return {k: [5.0 + 25.0 * k] for k in range(relays)}
 
 
+# A relay whose transmit clock is slower than its receive clock has its
+# frame offered first, because its backlog soon holds the transmit FIFO
+# above 11 words and the frame then waits for the end of the stream. The
+# others follow upstream from the last relay 33 us apart, so that a run
+# without idle words from upstream reaches each relay while it still
+# drains its own add frame.
+def upstream_offers(tx_ppm):
+    receive_ppm = [SOURCE_PPM] + tx_ppm[:-1]
+    times = {}
+    later = 6.0
+    for k in reversed(range(len(tx_ppm))):
+        if tx_ppm[k] < receive_ppm[k]:
+            times[k] = [5.0]
+        else:
+            times[k] = [later]
+            later += 33.0
+    return times
+
+
+def spaced(tx_ppm):
+    return {"tx_ppm": tx_ppm, "offers": upstream_offers(tx_ppm), "relay_spacing": True}
+
+
 CASES = {
     "slow_tail": lambda relays: {"tx_ppm": [100] * (relays - 1) + [-100], "offers": offers(relays)},
     "alternate": lambda relays: {"tx_ppm": alternating(relays, 100), "offers": offers(relays)},
     "saturated": lambda relays: {"tx_ppm": alternating(relays, -100), "flood": 2048},
     "short_adds": lambda relays: {"tx_ppm": [100] * (relays - 1) + [-100], "flood": 64},
+    "spaced_tail": lambda relays: spaced([100] * (relays - 1) + [-100]),
+    "spaced_alternate": lambda relays: spaced(alternating(relays, 100)),
 }
 
 
@@ -52,6 +80,8 @@ def plusargs(case, relays, frames, extra):
             "+tx_ppm=" + ",".join(str(value) for value in case["tx_ppm"])]
     if "flood" in case:
         args += ["+add_flood", f"+add_bytes={case['flood']}"]
+    if case.get("relay_spacing"):
+        args.append("+relay_spacing")
     for relay, times in case.get("offers", {}).items():
         args.append(f"+add_us_r{relay + 1}=" + ",".join(f"{value:g}" for value in times))
     return args + list(extra)
