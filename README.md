@@ -167,8 +167,8 @@ through every chain, the hold buffer against add frames offered behind a
 short transit frame (`scripts/hold_offers.py`), and the clock offset on
 400 frames at 200 ppm, spaced as the relay sends them or without idle
 words (`scripts/hold_offset.py`), and frames lost or changed through five
-relays in series at 100 ppm clock offsets with add traffic
-(`scripts/hold_ring.py`). Each was seen to fail on a bad input. A miss of one
+relays in series at 100 ppm clock offsets with add traffic, from an 802.3
+source or one spaced as the relay sends (`scripts/hold_ring.py`). Each was seen to fail on a bad input. A miss of one
 of them stands in `signoff/pending` under a key without a colon.
 
 `make handoff` builds the views that chip integration takes (GDS, abstract
