@@ -196,6 +196,7 @@ def main():
     parser = argparse.ArgumentParser(description="Frame loss through a chain of relays")
     parser.add_argument("--out", default=str(ROOT / "build/scripts/hold_ring"))
     parser.add_argument("--bench", help="a binary of tests/ring_tb.sv already built from this checkout")
+    parser.add_argument("--rtl", help="folder whose files of the same names replace rtl/ in the build")
     parser.add_argument("--jobs", type=int, default=4, help="bench runs at once, one case each")
     parser.add_argument("--cases", default=",".join(CASES), help="comma-separated case names")
     parser.add_argument("--relays", type=int, default=RELAYS, help=f"relays in the chain, 1 to {RELAYS}")
@@ -216,6 +217,8 @@ def main():
         binary = Path(args.bench).resolve()
     else:
         rtl, _, _, include = sim_models.design_files()
+        if args.rtl:
+            rtl = [str(Path(args.rtl).resolve() / Path(path).name) for path in rtl]
         sources = [str(ROOT / "model/rly_model_pkg.sv"), str(ROOT / "tests/ring_tb.sv")]
         binary = sim_models.verilator_build(out, "ring_tb", "ring_sim", rtl, sources, include, jobs=BUILD_JOBS,
                                             timeout=BUILD_SECONDS, options=BUILD_OPTIONS)
