@@ -16,8 +16,9 @@ from sim_models import ROOT, CheckError, fail  # noqa: E402
 
 BUILD_JOBS = 4
 BUILD_SECONDS = 900
-RUN_SECONDS = 900
+RUN_SECONDS = 1800
 RELAYS = 5
+RELAYS_MAX = 7
 FRAMES = 1200
 SOURCE_PPM = 100
 
@@ -65,6 +66,17 @@ def spaced(tx_ppm):
     return {"tx_ppm": tx_ppm, "offers": upstream_offers(tx_ppm), "relay_spacing": True}
 
 
+# Every add frame is taken within 2 us, the slow last relay's first and
+# the others upstream 0.3 us apart, so that each relay still holds its own
+# frame when the run without idle words from upstream arrives. Seven
+# relays, because a relay that passes such a run on lengthens it by about
+# 64 frames, and behind five relays the last one's buffer does not fill.
+def long_tail(relays):
+    times = {k: [5.0 + 0.3 * (RELAYS_MAX - 1 - k)] for k in range(RELAYS_MAX)}
+    return {"relays": RELAYS_MAX, "tx_ppm": [100] * (RELAYS_MAX - 1) + [-100], "offers": times,
+            "relay_spacing": True}
+
+
 CASES = {
     "slow_tail": lambda relays: {"tx_ppm": [100] * (relays - 1) + [-100], "offers": offers(relays)},
     "alternate": lambda relays: {"tx_ppm": alternating(relays, 100), "offers": offers(relays)},
@@ -72,6 +84,7 @@ CASES = {
     "short_adds": lambda relays: {"tx_ppm": [100] * (relays - 1) + [-100], "flood": 64},
     "spaced_tail": lambda relays: spaced([100] * (relays - 1) + [-100]),
     "spaced_alternate": lambda relays: spaced(alternating(relays, 100)),
+    "long_tail": long_tail,
 }
 
 
@@ -199,7 +212,8 @@ def main():
     parser.add_argument("--rtl", help="folder whose files of the same names replace rtl/ in the build")
     parser.add_argument("--jobs", type=int, default=4, help="bench runs at once, one case each")
     parser.add_argument("--cases", default=",".join(CASES), help="comma-separated case names")
-    parser.add_argument("--relays", type=int, default=RELAYS, help=f"relays in the chain, 1 to {RELAYS}")
+    parser.add_argument("--relays", type=int, default=RELAYS,
+                        help=f"relays in the chain, 1 to {RELAYS_MAX}, where a case does not set its own")
     parser.add_argument("--frames", type=int, default=FRAMES, help="source frames a case")
     parser.add_argument("--plusarg", action="append", default=[], help="extra bench plusarg, for every case")
     args = parser.parse_args()
@@ -208,8 +222,8 @@ def main():
     for name in names:
         if name not in CASES:
             fail(f"unknown case {name}")
-    if not 1 <= args.relays <= RELAYS:
-        fail(f"--relays {args.relays} outside 1 to {RELAYS}")
+    if not 1 <= args.relays <= RELAYS_MAX:
+        fail(f"--relays {args.relays} outside 1 to {RELAYS_MAX}")
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -227,7 +241,8 @@ def main():
 
     # ---------------------------------------------------------------- run
     cases = {name: CASES[name](args.relays) for name in names}
-    runs = [(name, plusargs(cases[name], args.relays, args.frames, args.plusarg), out / f"hold_ring_{name}.log")
+    chains = {name: cases[name].get("relays", args.relays) for name in names}
+    runs = [(name, plusargs(cases[name], chains[name], args.frames, args.plusarg), out / f"hold_ring_{name}.log")
             for name in names]
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = list(pool.map(lambda run: run_case(binary, *run), runs))
@@ -240,11 +255,11 @@ def main():
     longest = 0
     notes = 0
     for (name, _, log), result in zip(runs, results):
-        figures, case_problems = judge(name, cases[name], args.relays, args.frames, result)
+        figures, case_problems = judge(name, cases[name], chains[name], args.frames, result)
         for line in re.findall(r"^ERROR .*$", result[1], re.M)[:5]:
             print(f"{name}: {line}")
         if figures:
-            relays = range(1, args.relays + 1)
+            relays = range(1, chains[name] + 1)
             peaks = [figures[f"hold_peak_words_e_r{k}"] for k in relays]
             runs_without_idle = [figures[f"idle_less_run_frames_r{k}"] for k in relays]
             add_times = [figures[f"add_frame_us_r{k}"] for k in relays]
@@ -284,7 +299,8 @@ def main():
     print(f"FIGURE idle_less_run_frames {longest}")
     for problem in problems:
         print(f"ERROR {problem}")
-    summary = (f"{len(runs)} cases through {args.relays} relays: {totals['lost']} frames lost and "
+    lengths = " and ".join(str(length) for length in sorted(set(chains.values())))
+    summary = (f"{len(runs)} cases through {lengths} relays: {totals['lost']} frames lost and "
                f"{totals['changed']} changed of {totals['sent']}")
     if first_loss:
         summary += f", first at {min(first_loss)[0]:.1f} us in {min(first_loss)[1]}"

@@ -8,7 +8,7 @@ module ring_tb;
 
   import rly_model_pkg::*;
 
-  localparam int          RELAYS_MAX = 5;
+  localparam int          RELAYS_MAX = 7;
   localparam int          LINKS      = RELAYS_MAX + 1;
   localparam real         PORT_NS    = 2.56;
   localparam real         CORE_NS    = 0.853333333;
