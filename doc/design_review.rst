@@ -173,11 +173,10 @@ G2    A stream without idle words, as the       high      Frames sent back to ba
 G3    A relay above its 228-word mark left out  high      The kept idle word is left out only     project checks hold-offset
       its kept idle words and passed a run                while the hold buffer holds more than   (bench's spacing check,
       without idle words on, lengthened by                6 words above its base, the level that  which fails the mark) and
-      about 110 frames. Four relays at +100               the relay's own add frame left          hold-ring (five relays,
-      ppm, each taking one add frame, sent                (design specification, section 6), so   no loss; no case loses
-                                                                                                  frames on the old RTL)
-      about 350 such frames, and a fifth                  its own add frames cost the relays
-      relay 200 ppm slow overflowed.                      downstream no idle word
+      about 64 frames. Six relays at +100 ppm,            the relay's own add frame left          hold-ring (case long_tail,
+      each taking one add frame, sent 392 such            (design specification, section 6), so   which fails the mark with
+      frames, and a seventh relay 200 ppm slow            its own add frames cost the relays      seven relays)
+      overflowed.                                         downstream no idle word
 G4    The 32-word transmit FIFOs of G1 took     high      Transmit FIFO of 26 rows of 66 bits,    project check
       the netlist to 54.6 % starting                      receive FIFO of 8 words, and the        utilization-floorplan
       utilization on the outline frozen with              floorplan on the frozen outline         (run r26)
@@ -194,8 +193,10 @@ bench, twelve of twelve runs), and the instrumented latency check measures
 hold-offers and hold-offset checks measure for rows G1 to G3 are given in
 the design specification, section 6. At commit 3f46f19 hold-offers passes
 with peaks of 246 and 247 words, and hold-offset passes with peaks of 249
-words on streams spaced as the relay sends them. The hold-ring check passes
-at da7ae81 with no frame lost through five relays. The utilization check
+words on streams spaced as the relay sends them. At commit b80b0eb the
+hold-ring check passes with no frame lost through five and seven relays,
+and its case long_tail changes 3 transit frames on the RTL of 87b39ec,
+which has the 228-word mark. The utilization check
 of row G4 reads 53.12 % on run r26's floorplan.
 
 The clock runs of R5 and R9 are in records r05 and r08. The first tree

@@ -92,7 +92,7 @@ check-hold-offset:
 check-hold-offers:
 	$(call run_check,hold-offers,$(PYTHON) scripts/hold_offers.py --out $(CHECKS_BUILD)/hold_offers)
 
-# five relays in series on the eastbound lane, port clocks 100 ppm off,
+# five or seven relays in series on the eastbound lane, port clocks 100 ppm off,
 # add frames offered into line-rate transit, logs kept in hold_ring/
 check-hold-ring:
 	$(call run_check,hold-ring,$(PYTHON) scripts/hold_ring.py --out $(CHECKS_BUILD)/hold_ring)

@@ -69,8 +69,9 @@ def spaced(tx_ppm):
 # Every add frame is taken within 2 us, the slow last relay's first and
 # the others upstream 0.3 us apart, so that each relay still holds its own
 # frame when the run without idle words from upstream arrives. Seven
-# relays, because a relay that passes such a run on lengthens it by about
-# 64 frames, and behind five relays the last one's buffer does not fill.
+# relays, because an RTL that leaves out the kept idle word above a fixed
+# mark lengthens such a run by about 64 frames at each relay, and five
+# relays in series are too few to fill the last one's buffer.
 def long_tail(relays):
     times = {k: [5.0 + 0.3 * (RELAYS_MAX - 1 - k)] for k in range(RELAYS_MAX)}
     return {"relays": RELAYS_MAX, "tx_ppm": [100] * (RELAYS_MAX - 1) + [-100], "offers": times,

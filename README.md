@@ -69,9 +69,11 @@ specification, section 2.2, allows, the output of any relay of this
 design included. The hold-offset check (400 frames at 200 ppm, spaced as
 the relay sends them, with add frames on an idle lane and offered into
 the stream) loses nothing and peaks at 249 words. The hold-ring check
-runs five relays in series, each fed by the one before, with their
-clocks at the extremes of section 2.2 and add traffic at every relay, and
-loses no frame. Streams without idle words, which neither an 802.3 source
+runs five relays in series, and seven in its case long_tail, each fed by
+the one before, with their clocks at the extremes of section 2.2 and add
+traffic at every relay, and loses no frame. On the RTL before the repair
+of row G3, long_tail changes 3 transit frames at its seventh relay
+(commit b80b0eb). Streams without idle words, which neither an 802.3 source
 nor a relay of this design sends, are absorbed only while the hold buffer
 has room, about 177 frames behind an add frame offered into them.
 
@@ -111,7 +113,7 @@ OCV.
 | core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 77.7 ps at SS at the head's tree stage (r26), and 84.2 ps on r21's global route | r16 (7022f40); r21 (0b1bf0f); r26 (3f46f19) |
 | Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | missed on r16: release outputs leave 261 ps of 427 ps, add inputs must hold 135 ps; on r24's tree stage hold met at SS and FF (worst +32.8 ps, FF), setup met at FF and in `func10`, and missed at SS in `func25` by 15.1 ps (an input to `rel_bytes[2]`), before the global route's repair; no routed figure | r16 (7022f40); r24 (fe8e2c6) |
 | Transit latency | <= 15 core cycles | 14 cycles worst word | b707c5e RTL (latency check) |
-| Hold buffer and clock offset | no buffered frame lost or corrupted | the sign-off bench's hold rounds pass; 180 add frames offered behind a short transit frame peak at 247 words with none lost; 400 frames at 200 ppm spaced as the relay sends them, with add frames on an idle lane or offered into them, peak at 249 words with none lost; five relays in series at the clock extremes with add traffic lose no frame (peak 245 words); without idle words, which no allowed sender gives, the first loss comes 177 frames in | 3f46f19 RTL (hold-offers, hold-offset); da7ae81 (hold-ring) |
+| Hold buffer and clock offset | no buffered frame lost or corrupted | the sign-off bench's hold rounds pass; 180 add frames offered behind a short transit frame peak at 247 words with none lost; 400 frames at 200 ppm spaced as the relay sends them, with add frames on an idle lane or offered into them, peak at 249 words with none lost; five and seven relays in series at the clock extremes with add traffic lose no frame (peak 249 words); without idle words, which no allowed sender gives, the first loss comes 177 frames in | 3f46f19 RTL (hold-offers, hold-offset); b80b0eb (hold-ring) |
 | Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | b707c5e RTL (switch check) |
 | Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output, test mux and core_clk_out at SS, 398 ps at the worst tree net; three attempts at the switch cells left 424 ps | r16 (switch-netlist check); r17 section 3 |
 | Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r16 (reset-x check) |
@@ -136,7 +138,7 @@ the present one.
 | F6 | 275d6db, 5bd1aa6 | the receivers stay in reset until the core has its configuration; the sequence command result loads only while its acknowledge is low |
 | G1 | 44c8cf2, 3f46f19 | the transmit FIFO holds 26 words and the merge's credit counts against 26, so the hold buffer peaks at 248 words by the count behind an add frame admitted at 11 |
 | G2 | 44c8cf2, 3f46f19 | the transmitter sends the next frame directly behind the word of /T/ when it can start and keeps one idle word after at least one frame in eight |
-| G3 | 3f46f19 | the kept idle word is left out only while the hold buffer holds more than 6 words above its base, the level that the relay's own add frame left, so a relay passes on no more of a run without idle words than its clock offset forces (the bench's spacing check in hold-offset fails an RTL with the old mark; hold-ring loses nothing on either RTL, so it does not show the fault) |
+| G3 | 3f46f19 | the kept idle word is left out only while the hold buffer holds more than 6 words above its base, the level that the relay's own add frame left, so a relay passes on no more of a run without idle words than its clock offset forces (the bench's spacing check in hold-offset and hold-ring's seven-relay case long_tail, which changes 3 transit frames, fail an RTL with the old mark) |
 | G4 | 3f46f19 | transmit FIFO rows of 66 bits, 26 deep, an 8-word receive FIFO, and the floorplan on the frozen outline: 53.12 % starting utilization |
 
 The frozen outline, which the locked limits hold as the goal
@@ -167,9 +169,10 @@ through every chain, the hold buffer against add frames offered behind a
 short transit frame (`scripts/hold_offers.py`), and the clock offset on
 400 frames at 200 ppm, spaced as the relay sends them or without idle
 words (`scripts/hold_offset.py`), and frames lost or changed through five
-relays in series at 100 ppm clock offsets with add traffic, from an 802.3
-source or one spaced as the relay sends (`scripts/hold_ring.py`). Each was seen to fail on a bad input. A miss of one
-of them stands in `signoff/pending` under a key without a colon.
+or seven relays in series at 100 ppm clock offsets with add traffic, from
+an 802.3 source or one spaced as the relay sends (`scripts/hold_ring.py`).
+Each was seen to fail on a bad input. A miss of one of them stands in
+`signoff/pending` under a key without a colon.
 
 `make handoff` builds the views that chip integration takes (GDS, abstract
 LEF, netlist, SPEF at SS and FF, constraints by mode, and a Liberty model
