@@ -24,13 +24,14 @@ Bars outside the outline mark the other 796 pins by interface.
 table in `flow/calendula_rly/setup.tcl`.
 
 **Status: not signed off.** The head of main differs from release 1.0
-in three ways, and none of them has a routed layout yet.
+in three ways. Run r27 has routed them with no router marker, and the
+routed layout has not been through sign-off yet.
 
 - The core clock is an H-tree of the flow's own on M6 and M7, and the
   constraints limit fanout to 30 (records `runs/r17_core_clock_htree.rst`
   to `runs/r22_routed_htree.rst`). Run r21's detailed routing stalled on
-  three markers; the router now stops at its 32nd iteration and reroutes
-  the nets named at the markers left, which no run has reached yet.
+  three markers. The router now stops at its 32nd iteration and reroutes
+  the nets named at the markers left; r27 had none left there.
 - The RTL is mended for the ten faults of design review rows F1 to F6
   and G1 to G4 (section "RTL freeze"): the hold buffer's admission after
   an add frame and a guard that drops a word rather than overwrite one, a
@@ -59,10 +60,16 @@ measures 340.9 ps of insertion and 77.7 ps of skew at SS in `func25`
 (339.2 and 76.8 ps in `func10`), within the 350 and 80 ps limits. The
 global route has no overflow and 1,179,396 um of wire, and after its
 repair and the hold sessions of every mode setup stands at -13.4 ps in
-`func25`, with hold at +7.8 ps. Detailed routing's first pass ended
-with 35,885 violations at a peak of 45.2 GB, and the run was stopped in
-the next iteration, so the head has no routed layout, no figure on a
-final SPEF, and is not signed off.
+`func25`, with hold at +7.8 ps.
+
+Run r27 routes r26's global route in detail at eight threads (record
+`runs/r27_routed_head.rst`), since the RTL, constraints and flow files
+are unchanged up to that stage at commit fe9cbc5. The routing stage's
+repair on the global route reads -7.8 ps of setup. Detailed routing
+ended its 32nd iteration with no marker and no antenna violation, after
+4 h 11 min at a peak of 47.6 GB, with 965,177 um of wire. The final
+stage, the GDS, sign-off and the project's own checks have not run on
+it yet, so the head has no figure on a final SPEF and is not signed off.
 
 The clock offset is absorbed on every stream that the interface
 specification, section 2.2, allows, the output of any relay of this
@@ -212,13 +219,15 @@ through placement at four threads with its constraint checks, `signoff run
 `make cts`, `make route` and `make gds` run the flow stage by stage under
 `build/calendula_rly/`; `make signoff` rebuilds every stage and runs the
 full sign-off with the project's own checks. Detailed routing peaked at
-46.0 GB at eight threads in r16 (45.2 GB in r14, 32.1 GB in r09; 46.9 GB
-in r21, stopped), so nothing else may run beside it on a 47 GB machine. From an empty build
+47.6 GB at eight threads in r27 (46.0 GB in r16, 32.1 GB in r09), so
+nothing else of size may run beside it on a 47 GB machine. Preloading
+jemalloc did not lower it (record r27). From an empty build
 folder, `make gds` took 177 min at eight threads in r16 (detailed
 routing 95 min), and sign-off a further 68 min. On the machine of run
 r22 the stages up to detailed routing took 131 min and detailed
 routing's first iteration alone 45 min (record r22), so there a
-`make signoff` from an empty build folder takes well over r16's times.
+`make signoff` from an empty build folder takes well over r16's times:
+detailed routing alone took 4 h 11 min there in r27.
 The bench's twelve runs take 49 s together (sign-off at da7ae81), over the 40 s that
 the sign-off command's help asks for, which lengthens the mutants and
 gate-level runs.
@@ -227,8 +236,8 @@ gate-level runs.
 
 Release 1.1 is to ship the H-tree, the RTL repairs and the port timing
 against `core_clk_out` from one `make signoff` on its commit. It is not
-made: no run of the head has reached detailed routing's end, so release
-1.0 below is the current release, and commit c2525e1 still builds its
+made: the head's routed layout (r27) has not been through sign-off, so
+release 1.0 below is the current release, and commit c2525e1 still builds its
 layout. The head's `make signoff` is not known to pass.
 
 ## Release 1.0
