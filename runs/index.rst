@@ -69,7 +69,7 @@ r24    fe8e2c6     droute    -5.6      -0.09        -         -         0       
 r25s   89407b6     place     -         -            -         -         -         -      30,411     64-word transmit FIFOs, synthesis (23)
 r25    3b74c75     groute    -40.3     -1.63        -         -         0         -      28,719     32-word transmit FIFOs and spacing (24)
 r26    3f46f19     groute    -13.4     -0.12        +7.8      -         0         -      27,998     growth rule, frozen outline (25)
-r27    fe9cbc5     droute    -7.8      -0.01        +7.8      -         0         1      27,998     r26's global route routed in detail (26)
+r27    fe9cbc5     final     -8.2      -0.04        +20.8     -3.7      0         0      27,998     r26's global route routed in detail (26)
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 
 The numbers in the Record column refer to the notes below.
@@ -152,10 +152,10 @@ routing began. Recorded in ``r25_transmit_fifo``.
 of every mode (TNS before those sessions). Recorded in
 ``r26_frozen_outline``. Stopped in detailed routing's first
 optimization iteration, after a first pass with 35,885 violations.
-(26) Setup after the routing stage's repair on the global route, hold
-after the hold sessions of r26, whose stages up to the global route it
-takes; DRC is the router's marker count after its last finished
-iteration. Recorded in ``r27_routed_head``.
+(26) Final database after the threshold-swap ECO, with the flow's own
+extraction, in ``func25``; DRC is the router's marker count after its
+32nd iteration. The stages up to the global route are r26's. No
+sign-off has run on it. Recorded in ``r27_routed_head``.
 
 2 Records
 =========

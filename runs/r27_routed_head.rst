@@ -73,16 +73,35 @@ the later ones fewer (r16: 5,407, 4,074 and 1,324 after iterations 1 to
 3). The routing has 965,177 um of wire and 1,304,458 vias, and the
 design area after fill is 33,951 um2 (55 % in the router's count).
 
-3 Not done
+3 Final stage and GDS
+=====================
+
+``make gds`` then ran the final stage and streamed the GDS (07:41 to
+07:58). On the routing stage's SPEF the ECO read -53.27 ps of setup in
+``func25`` at SS and swapped 329 cells' threshold, which left -8.24 ps
+on 26 endpoints, and 5 swaps for slew left 83 pins over its 304 ps
+aim. No net changed, so the routed wires stand. The final stage's own
+extraction reads:
+
+::
+
+   final    func25  SS  setup  wns      -8.2 ps  tns       -42.3 ps
+   final    func25  SS  hold   wns      20.8 ps  tns         0.0 ps
+   final    func25  FF  hold   wns      -3.7 ps  tns        -9.7 ps
+
+Setup and fast-corner hold are therefore missed on the flow's own
+extraction, and no step yet repairs them on the routed database.
+
+4 Not done
 ==========
 
-The final stage (the threshold-swap ECO and extraction), the GDS, the
-sign-off command and the project's own checks have not run on this
-routing, so the routed H-tree's insertion and skew, slack on a final
-SPEF, the port budgets against ``core_clk_out``, DRC, LVS and IR drop
-are not known for the head. The final stage reads the routing stage's
-SPEF, and OpenSTA warns on it that pins of the leaf clock nets named
-like their driving instances (``clk_leaf_core_546`` and others) are not
-found. The final stage renames those nets before its own extraction, so
-the final SPEF is not affected, but the ECO's timing on those nets rests
-on partial parasitics. This was not checked further.
+The sign-off command and the project's own checks have not run on this
+layout, so sign-off's slack in every mode and corner, the routed
+H-tree's insertion and skew, the port budgets against ``core_clk_out``,
+DRC, LVS and IR drop are not known for the head. The paths of the
+misses above were not traced. The ECO reads the routing stage's SPEF,
+and OpenSTA warns on it that pins of the leaf clock nets named like
+their driving instances (``clk_leaf_core_546`` and others) are not
+found. The final stage renames those 652 nets before its own
+extraction, so the final SPEF is not affected, but the ECO's timing on
+those nets rests on partial parasitics. This was not checked further.

@@ -67,9 +67,12 @@ Run r27 routes r26's global route in detail at eight threads (record
 are unchanged up to that stage at commit fe9cbc5. The routing stage's
 repair on the global route reads -7.8 ps of setup. Detailed routing
 ended its 32nd iteration with no marker and no antenna violation, after
-4 h 11 min at a peak of 47.6 GB, with 965,177 um of wire. The final
-stage, the GDS, sign-off and the project's own checks have not run on
-it yet, so the head has no figure on a final SPEF and is not signed off.
+4 h 11 min at a peak of 47.6 GB, with 965,177 um of wire. After the
+final stage's threshold-swap ECO the flow's own extraction reads
+-8.2 ps of setup at SS (26 endpoints) and -3.7 ps of hold at FF in
+`func25`, so both are still missed. The GDS is streamed, but sign-off
+and the project's own checks have not run on it, so the head is not
+signed off.
 
 The clock offset is absorbed on every stream that the interface
 specification, section 2.2, allows, the output of any relay of this
