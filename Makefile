@@ -33,7 +33,7 @@ floorplan_inputs := $(LIBRARY) flow/lib/pins.tcl flow/lib/scan.tcl $(SDC) flow/$
 place_inputs     := $(LIBRARY) flow/lib/scan.tcl flow/lib/place.tcl $(BUILD)/floorplan.key
 cts_inputs       := $(LIBRARY) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/shift.tcl flow/$(BLOCK)/shift_hold.tcl $(BUILD)/place.key
 route_inputs     := $(LIBRARY) flow/lib/route.tcl flow/lib/clock_detours.tcl flow/lib/hold_margin.tcl flow/lib/via_guard.tcl flow/lib/route_again.tcl flow/lib/route_hold.tcl flow/lib/route_detail.tcl $(BUILD)/cts.key
-final_inputs     := $(LIBRARY) flow/$(BLOCK)/eco.tcl flow/lib/final.tcl $(BUILD)/route.key
+final_inputs     := $(LIBRARY) flow/$(BLOCK)/eco.tcl flow/lib/final.tcl flow/lib/final_parasitics.tcl flow/lib/net_names.tcl flow/lib/swaps.tcl $(BUILD)/route.key
 gds_inputs       := flow/lib/gds.py $(BUILD)/final.key
 
 # The sections of the setup file that each stage reads first. A later stage
@@ -119,8 +119,13 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 	done
 	$(OPENROAD) flow/lib/route_detail.tcl > $(BUILD)/logs/route_detail.log 2>&1 || { tail -20 $(BUILD)/logs/route_detail.log; exit 1; }
 
+# The ECO's parasitics come from a session of their own, since extraction
+# drops the router's patches from the database in memory. A pin or net of
+# that SPEF that the timer does not find stops the stage.
 $(BUILD)/final.odb: $(BUILD)/final.key
+	$(OPENROAD) flow/lib/final_parasitics.tcl > $(BUILD)/logs/final_parasitics.log 2>&1 || { tail -20 $(BUILD)/logs/final_parasitics.log; exit 1; }
 	$(OPENROAD) flow/lib/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
+	@! grep -E "\[WARNING STA-(16[0-9][0-9])\]" $(BUILD)/logs/final.log || { echo "final: the SPEF reader did not find every pin or net"; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/gds.key
 	klayout -zz -r flow/lib/gds.py -rd build=$(BUILD) > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }

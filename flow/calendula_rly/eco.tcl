@@ -2,12 +2,17 @@
 # eco.tcl : Calendula-RLY timing fixes on the routed database
 # ============================================================================
 
+source flow/lib/swaps.tcl
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# The final stage renames the nets apart from the instances first, and its
+# own session extracts this SPEF from the routed database under the same
+# names (flow/lib/final_parasitics.tcl), so every net's pins are found.
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/final_eco.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -16,14 +21,6 @@ report_tns -max
 # ----------------------------------------------------------------------------
 # Snapshot of cells and nets
 # ----------------------------------------------------------------------------
-
-# Threshold flavours share one layout, so a swap between them keeps the
-# cell's footprint and leaves its wires alone.
-proc footprint {inst} {
-  set master [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} master
-  return $master
-}
 
 proc cell_places {} {
   set places [dict create]
@@ -77,7 +74,7 @@ est::set_parasitics_src placement
 # Buffer removal would merge nets whose wires then match neither side, so
 # a rerouting ECO only adds, resizes and swaps. Without rerouting it keeps
 # to threshold swaps, which leave every footprint and wire in place, and
-# hold is not repaired.
+# hold is repaired by slower flavours after the setup and slew swaps.
 if {$eco_reroute} {
   repair_timing -setup -setup_margin 0 -repair_tns $eco_repair_tns -max_passes $eco_repair_passes \
     -skip_last_gasp -skip_buffer_removal
@@ -101,115 +98,6 @@ rename design_is_routed_kit design_is_routed
 # of the limit count, and each driver steps from R to L to SL until its
 # pins are clear. The hold guard below sees these swaps as well.
 
-# Rows of the slew report as {pin limit slew}. Every row that the report
-# flags must be read, or the ECO stops.
-proc slew_rows {args} {
-  # The report's body runs in with_output_to_variable's own frame, so it
-  # is passed as a finished command.
-  with_output_to_variable text [list report_check_types -max_slew {*}$args]
-  set rows {}
-  set flagged 0
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {![regexp {\((VIOLATED|MET)\)$} $line]} {
-      continue
-    }
-    incr flagged
-    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((?:VIOLATED|MET)\)$} $line -> pin limit slew]} {
-      lappend rows [list $pin $limit $slew]
-    }
-  }
-  if {[llength $rows] != $flagged} {
-    error "eco: [expr {$flagged - [llength $rows]}] rows of the slew report not read:\n$text"
-  }
-  return $rows
-}
-
-proc db_iterm {name} {
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
-    return NULL
-  }
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  return [$inst findITerm $term_name]
-}
-
-proc faster_flavour {master} {
-  foreach {from to} {_R _L _L _SL} {
-    if {[regsub "_ASAP7_75t${from}\$" $master "_ASAP7_75t${to}" faster]} {
-      return [[ord::get_db] findMaster $faster]
-    }
-  }
-  return NULL
-}
-
-proc repair_slew_by_swaps {} {
-  global eco_slew_margin
-  set worst [lindex [slew_rows] 0]
-  if {![llength $worst]} {
-    error "eco: the slew report gave no worst pin"
-  }
-  set limit [lindex $worst 1]
-  set target [expr {$limit * (100.0 - $eco_slew_margin) / 100.0}]
-  set_max_transition $target [current_design]
-  set swapped 0
-  set stuck {}
-  for {set round 1} {$round <= 3} {incr round} {
-    set stepped 0
-    set seen {}
-    foreach row [slew_rows -violators] {
-      set iterm [db_iterm [lindex $row 0]]
-      if {$iterm eq "NULL"} {
-        dict set stuck [lindex $row 0] "not found"
-        continue
-      }
-      set driver NULL
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm getNet] ne "NULL"} {
-        foreach other [[$iterm getNet] getITerms] {
-          if {[$other isOutputSignal]} {
-            set driver $other
-          }
-        }
-      }
-      if {$driver eq "NULL"} {
-        dict set stuck [lindex $row 0] "no cell drives it"
-        continue
-      }
-      set inst [$driver getInst]
-      if {[dict exists $seen [$inst getName]]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      set faster [faster_flavour [[$inst getMaster] getName]]
-      if {$faster eq "NULL"} {
-        dict set stuck [lindex $row 0] "driver [$inst getName] at its fastest flavour"
-        continue
-      }
-      $inst swapMaster $faster
-      incr swapped
-      set stepped 1
-    }
-    if {!$stepped} {
-      break
-    }
-  }
-  set left [slew_rows -violators]
-  set_max_transition $limit [current_design]
-  puts "eco: $swapped threshold swaps for slew; [llength $left] pins left over $target ps"
-  foreach row $left {
-    set reason [expr {[dict exists $stuck [lindex $row 0]] ? [dict get $stuck [lindex $row 0]] : "still over"}]
-    puts "eco: slew [lindex $row 0] [lindex $row 2] ps ($reason)"
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Hold guard on the swaps
 # ----------------------------------------------------------------------------
@@ -222,16 +110,15 @@ proc repair_slew_by_swaps {} {
 # holds.
 if {!$eco_reroute} {
   foreach corner {SS FF} {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/final_eco.spef
   }
   repair_slew_by_swaps
   set reverted 0
   set kept 0
   for {set round 1} {$round <= 5} {incr round} {
     set changed 0
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-                        -slack_max $eco_hold_margin] {
-      foreach pin [[$path_end path] pins] {
+    foreach row [hold_paths $eco_hold_margin 200] {
+      foreach pin [lindex $row 1] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
           continue
@@ -263,6 +150,24 @@ if {!$eco_reroute} {
   puts "eco: $reverted swaps undone for hold, $kept kept for setup"
   report_worst_slack -max
   report_worst_slack -min
+
+  # --------------------------------------------------------------------------
+  # Hold by threshold swaps
+  # --------------------------------------------------------------------------
+
+  # Hold repaired on the global route to 15 ps in the functional modes
+  # still left -3.7 ps at FF in func25 on the extracted layout (r27). The
+  # endpoints under eco_hold_margin get slower flavours along their data
+  # paths, where setup through each swapped cell keeps eco_hold_setup_margin
+  # at SS, and no slew limit is broken by them.
+  repair_hold_by_swaps $eco_hold_margin $eco_hold_setup_margin
+  if {[undo_hold_swaps_over_slew]} {
+    repair_hold_by_swaps $eco_hold_margin $eco_hold_setup_margin 1
+    undo_hold_swaps_over_slew
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
 }
 
 # ----------------------------------------------------------------------------

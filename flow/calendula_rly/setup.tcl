@@ -333,6 +333,9 @@ set eco_swap_margin     15
 set eco_repair_tns      0
 set eco_repair_passes   5
 set eco_hold_margin     2
+# Hold swaps change no net, so setup through them is read on the extracted
+# parasitics themselves, and each swapped cell keeps this much (ps).
+set eco_hold_setup_margin 2
 # Slew swaps count pins within this share (%) of the limit. The flow's
 # extraction read r12's worst slew pin at the 324.3 ps that sign-off read.
 set eco_slew_margin     5

@@ -3,11 +3,15 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/net_names.tcl
 
 load_stage route
 set ::clock_tree_built 1
 read_mode [lindex $modes 0]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The names match those of the ECO's SPEF (flow/lib/final_parasitics.tcl).
+puts "final: [rename_nets_apart_from_instances] nets renamed apart from instances"
 
 source flow/$block/eco.tcl
 
@@ -18,24 +22,6 @@ source flow/$block/eco.tcl
 global_connect
 check_placement -verbose
 report_design_area
-
-# Verilog gives instances and nets of a module one namespace, so a net that
-# bears an instance's name (a clock leaf driver's output) is renamed.
-set top [ord::get_db_block]
-set renamed 0
-foreach net [$top getNets] {
-  set name [$net getName]
-  if {[$top findInst $name] eq "NULL"} {
-    continue
-  }
-  set new "${name}_net"
-  for {set index 1} {[$top findNet $new] ne "NULL" || [$top findInst $new] ne "NULL"} {incr index} {
-    set new "${name}_net$index"
-  }
-  $net rename $new
-  incr renamed
-}
-puts "final: $renamed nets renamed apart from instances"
 
 save_stage final
 write_def $build/final.def
