@@ -121,7 +121,7 @@ OCV.
 | SLVT share | <= 32 % of cells | 3.43 % of 116,836 cells | r16 (7022f40) |
 | core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 340.9 ps at SS at the head's tree stage on the frozen outline (r26), and 356.9 ps on r21's global route, with no routed layout | r16 (7022f40); r21 (0b1bf0f); r26 (3f46f19) |
 | core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 77.7 ps at SS at the head's tree stage (r26), and 84.2 ps on r21's global route | r16 (7022f40); r21 (0b1bf0f); r26 (3f46f19) |
-| Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | missed on r16: release outputs leave 261 ps of 427 ps, add inputs must hold 135 ps; on r24's tree stage hold met at SS and FF (worst +32.8 ps, FF), setup met at FF and in `func10`, and missed at SS in `func25` by 15.1 ps (an input to `rel_bytes[2]`), before the global route's repair; no routed figure | r16 (7022f40); r24 (fe8e2c6) |
+| Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | missed on r16 (in `signoff/pending`): release outputs leave 261 ps of 427 ps, add inputs must hold 135 ps; on r24's tree stage hold met at SS and FF (worst +32.8 ps, FF), setup met at FF and in `func10`, and missed at SS in `func25` by 15.1 ps (an input to `rel_bytes[2]`), before the global route's repair; no routed figure | r16 (7022f40); r24 (fe8e2c6) |
 | Transit latency | <= 15 core cycles | 14 cycles worst word | b707c5e RTL (latency check) |
 | Hold buffer and clock offset | no buffered frame lost or corrupted | the sign-off bench's hold rounds pass; 180 add frames offered behind a short transit frame peak at 247 words with none lost; 400 frames at 200 ppm spaced as the relay sends them, with add frames on an idle lane or offered into them, peak at 249 words with none lost; five and seven relays in series at the clock extremes with add traffic lose no frame (peak 249 words); without idle words, which no allowed sender gives, the first loss comes 177 frames in | 3f46f19 RTL (hold-offers, hold-offset); b80b0eb (hold-ring) |
 | Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | b707c5e RTL (switch check) |
