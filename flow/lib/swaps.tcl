@@ -38,19 +38,15 @@ proc slew_rows {args} {
   return $rows
 }
 
+# The database pin of a pin named as the timer reports it. The timer's own
+# lookup is used, since the database escapes the brackets of flattened
+# names (u_cfg_regs.g_snapshot\[20\]...) and the reports do not.
 proc db_iterm {name} {
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
     return NULL
   }
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  return [$inst findITerm $term_name]
+  return [sta::sta_to_db_pin $pin]
 }
 
 proc faster_flavour {master} {
@@ -282,14 +278,23 @@ proc undo_hold_swaps_over_slew {} {
   set undone 0
   foreach row [slew_rows -violators] {
     set iterm [db_iterm [lindex $row 0]]
-    if {$iterm eq "NULL"} {
-      error "eco: slew pin [lindex $row 0] not found in the database"
-    }
+    set net NULL
     set drivers {}
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    } elseif {[$iterm getNet] ne "NULL"} {
-      foreach other [[$iterm getNet] getITerms] {
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    } else {
+      # An output port's pin
+      set bterm [$block findBTerm [lindex $row 0]]
+      if {$bterm eq "NULL"} {
+        error "eco: slew pin [lindex $row 0] not found in the database"
+      }
+      set net [$bterm getNet]
+    }
+    if {![llength $drivers] && $net ne "NULL"} {
+      foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
           lappend drivers $other
         }
