@@ -24,8 +24,10 @@ Bars outside the outline mark the other 796 pins by interface.
 table in `flow/calendula_rly/setup.tcl`.
 
 **Status: not signed off.** The head of main differs from release 1.0
-in three ways. Run r27 has routed them with no router marker, and the
-routed layout has not been through sign-off yet.
+in three ways. Run r27 routed them with no router marker, but its
+database was lost with its build machine before sign-off, and run r28
+rebuilds it (see below). No layout of the head has been through
+sign-off, so release 1.0 (r16) remains the last finished layout.
 
 - The core clock is an H-tree of the flow's own on M6 and M7, and the
   constraints limit fanout to 30 (records `runs/r17_core_clock_htree.rst`
@@ -70,9 +72,27 @@ ended its 32nd iteration with no marker and no antenna violation, after
 4 h 11 min at a peak of 47.6 GB, with 965,177 um of wire. After the
 final stage's threshold-swap ECO the flow's own extraction reads
 -8.2 ps of setup at SS (26 endpoints) and -3.7 ps of hold at FF in
-`func25`, so both are still missed. The GDS is streamed, but sign-off
-and the project's own checks have not run on it, so the head is not
-signed off.
+`func25`, so both are still missed. The GDS was streamed, but sign-off
+and the project's own checks did not run on it before its build folder
+was lost.
+
+Run r28 rebuilds the head from an empty build folder at eight threads
+from commit b029bbc, whose stage inputs up to the routing stage are
+r26's (record `runs/r28_head_rebuilt.rst`). Each figure of r26's record
+up to detailed routing that r28's logs give came out the same, from
+synthesis's 98,585 cells to -13.4 ps of setup after the hold sessions. Since r27
+the final stage renames the nets apart from the instances before its
+ECO, extracts the ECO's parasitics in a session of its own so that the
+pins of every net, the clock leaf nets included, are found, stops on any
+SPEF reader warning, and repairs hold by slower threshold flavours after
+the setup and slew swaps. That ECO has not yet run on a routed database.
+Detailed routing of r28 began at 02:25 and, when this was written, had
+repeated r27's marker counts: 35,885 after its first pass (46 min, after
+20 min of pin access) and 5,348 after its first optimization iteration
+(56 min, peak 47.4 GB). Its later iterations, the final stage and
+sign-off had not run, so the head's setup, hold, port budgets against
+`core_clk_out`, routed clock tree, DRC, LVS and IR drop have no figure
+of their own yet.
 
 The clock offset is absorbed on every stream that the interface
 specification, section 2.2, allows, the output of any relay of this
@@ -230,7 +250,10 @@ routing 95 min), and sign-off a further 68 min. On the machine of run
 r22 the stages up to detailed routing took 131 min and detailed
 routing's first iteration alone 45 min (record r22), so there a
 `make signoff` from an empty build folder takes well over r16's times:
-detailed routing alone took 4 h 11 min there in r27.
+detailed routing alone took 4 h 11 min there in r27, and in r28 the
+stages before it took 2 h 40 min with the landing checks beside them.
+A rebuild to GDS from an empty build folder therefore takes about seven
+hours on such a machine, and sign-off comes on top.
 The bench's twelve runs take 49 s together (sign-off at da7ae81), over the 40 s that
 the sign-off command's help asks for, which lengthens the mutants and
 gate-level runs.
