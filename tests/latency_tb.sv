@@ -518,10 +518,15 @@ module latency_tb;
     end
   endtask
 
-  task automatic probe_write(int lane, bit eop, bit [2:0] count, bit [63:0] data);
+  // Transmit FIFO row: end flag, short flag, data. A short last word
+  // carries its byte count in the top bits of lane 7, beyond the frame.
+  task automatic probe_write(int lane, bit [65:0] row);
     stamp_t s;
     int latency;
     sent_t want;
+    bit eop = row[65];
+    bit [2:0] count = row[64] ? row[63:61] : 3'd0;
+    bit [63:0] data = row[63:0];
     if (stamp_q[lane].size() == 0) begin
       error($sformatf("lane %0d: transmit FIFO write with no word read", lane));
       return;
@@ -572,14 +577,8 @@ module latency_tb;
     cycle <= cycle + 1;
     if (dut.u_rx_front_w.u_fifo.read) probe_read(0, dut.u_rx_front_w.u_fifo.rd_data[68]);
     if (dut.u_rx_front_e.u_fifo.read) probe_read(1, dut.u_rx_front_e.u_fifo.rd_data[68]);
-    if (dut.u_tx_front_e.u_fifo.write) begin
-      probe_write(0, dut.u_tx_front_e.u_fifo.wr_data[67], dut.u_tx_front_e.u_fifo.wr_data[66:64],
-                  dut.u_tx_front_e.u_fifo.wr_data[63:0]);
-    end
-    if (dut.u_tx_front_w.u_fifo.write) begin
-      probe_write(1, dut.u_tx_front_w.u_fifo.wr_data[67], dut.u_tx_front_w.u_fifo.wr_data[66:64],
-                  dut.u_tx_front_w.u_fifo.wr_data[63:0]);
-    end
+    if (dut.u_tx_front_e.u_fifo.write) probe_write(0, dut.u_tx_front_e.u_fifo.wr_data);
+    if (dut.u_tx_front_w.u_fifo.write) probe_write(1, dut.u_tx_front_w.u_fifo.wr_data);
   end
 
   // Contention would void the figure: the hold buffer must stay unused.
