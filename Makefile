@@ -131,7 +131,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 	klayout -zz -r flow/lib/gds.py -rd build=$(BUILD) > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Timing reports of a stage in every mode
+# Timing reports of a stage in every mode and corner
 # ----------------------------------------------------------------------------
 
 MODES := func25 func10 shift
@@ -140,7 +140,11 @@ export STAGE
 
 report-%:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	MODE=$* $(OPENROAD) flow/lib/report.tcl > $(BUILD)/logs/report.$(STAGE).$*.log 2>&1 || { tail -20 $(BUILD)/logs/report.$(STAGE).$*.log; exit 1; }
+	for corner in $(CORNERS); do \
+	  log=$(BUILD)/logs/report.$(STAGE).$*.$$corner.log; \
+	  MODE=$* CORNER=$$corner $(OPENROAD) flow/lib/report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  cat $(BUILD)/reports/$(STAGE).timing.$*.$$corner.rpt; \
+	done
 
 report: $(addprefix report-,$(MODES))
 	@for mode in $(MODES); do cat $(BUILD)/reports/$(STAGE).timing.$$mode.rpt; done
