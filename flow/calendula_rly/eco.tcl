@@ -152,6 +152,19 @@ if {!$eco_reroute} {
   report_worst_slack -min
 
   # --------------------------------------------------------------------------
+  # Setup by threshold swaps on the extracted parasitics
+  # --------------------------------------------------------------------------
+
+  # repair_timing estimates each swapped cell's nets from placement, and it
+  # stopped at -8.24 ps on 26 endpoints that extraction confirmed (r27).
+  # The endpoints still under eco_setup_margin get faster flavours along
+  # their worst paths, judged on the SPEF itself, where no pin of a swapped
+  # cell falls under eco_hold_margin of hold.
+  repair_setup_by_swaps $eco_setup_margin $eco_hold_margin
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # --------------------------------------------------------------------------
   # Hold by threshold swaps
   # --------------------------------------------------------------------------
 

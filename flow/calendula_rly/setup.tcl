@@ -333,6 +333,8 @@ set eco_swap_margin     15
 set eco_repair_tns      0
 set eco_repair_passes   5
 set eco_hold_margin     2
+# The threshold swaps on the SPEF itself aim this far (ps) above zero.
+set eco_setup_margin    3
 # Hold swaps change no net, so setup through them is read on the extracted
 # parasitics themselves, and each swapped cell keeps this much (ps).
 set eco_hold_setup_margin 2

@@ -270,6 +270,86 @@ proc repair_hold_by_swaps {hold_margin setup_margin {rounds 4}} {
   return $left
 }
 
+# Endpoints under a setup slack (ps), each as {endpoint pins}, with the
+# pins of its worst path, read into lists as for hold.
+proc setup_paths {setup_margin {count 1000}} {
+  set rows {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    lappend rows [list [$path_end pin] [[$path_end path] pins]]
+  }
+  return $rows
+}
+
+# Hold slack (ps) at each signal pin of a cell, as {pin slack}
+proc pin_hold_slacks {sta_inst} {
+  set slacks {}
+  foreach row [signal_pins $sta_inst] {
+    lappend slacks [list [lindex $row 0] [get_property [lindex $row 0] slack_min]]
+  }
+  return $slacks
+}
+
+# Setup by faster flavours, on the extracted parasitics. For each endpoint
+# whose setup slack is under setup_margin (ps), the cells that drive its
+# worst path's pins step to a faster flavour one at a time. A swap stands
+# only where the endpoint's setup slack rises and no signal pin of the cell
+# loses hold slack below hold_margin (ps), since a faster cell shortens
+# every path through it. Clock network pins are never swapped. Returns the
+# endpoints still under setup_margin, each as {pin slack}.
+proc repair_setup_by_swaps {setup_margin hold_margin {rounds 4}} {
+  set swapped 0
+  set undone 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set stepped 0
+    foreach row [setup_paths $setup_margin] {
+      lassign $row end_pin pins
+      foreach pin $pins {
+        if {[get_property $end_pin slack_max] >= $setup_margin} {
+          break
+        }
+        if {[sta::is_clock $pin]} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set now [$inst getMaster]
+        set faster [faster_flavour [$now getName]]
+        if {$faster eq "NULL"} {
+          continue
+        }
+        set sta_inst [$pin instance]
+        set before [get_property $end_pin slack_max]
+        set holds_before [pin_hold_slacks $sta_inst]
+        $inst swapMaster $faster
+        if {[get_property $end_pin slack_max] <= $before || ![input_hold_kept $holds_before $hold_margin]} {
+          $inst swapMaster $now
+          incr undone
+        } else {
+          incr swapped
+          set stepped 1
+        }
+      }
+    }
+    if {!$stepped} {
+      break
+    }
+  }
+  set left {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    lappend left [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  puts "eco: $swapped swaps to faster flavours for setup, $undone tried and undone; [llength $left] endpoints left under $setup_margin ps"
+  foreach row $left {
+    puts [format "eco: setup %s %.1f ps" {*}$row]
+  }
+  return $left
+}
+
 # A slower flavour gives its wire a slower edge. Every cell swapped for hold
 # that drives a pin over the slew limit goes back to its earlier master.
 # Returns the number of cells put back.
