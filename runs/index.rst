@@ -70,7 +70,7 @@ r25s   89407b6     place     -         -            -         -         -       
 r25    3b74c75     groute    -40.3     -1.63        -         -         0         -      28,719     32-word transmit FIFOs and spacing (24)
 r26    3f46f19     groute    -13.4     -0.12        +7.8      -         0         -      27,998     growth rule, frozen outline (25)
 r27    fe9cbc5     final     -8.2      -0.04        +20.8     -3.7      0         0      27,998     r26's global route routed in detail (26)
-r28    b029bbc     groute    -13.4     -0.12        +7.8      -         0         -      27,998     the head rebuilt, final ECO changed (27)
+r28    b029bbc     final     -8.2      -0.04        +20.8     -0.6      0         0      27,998     the head rebuilt, final ECO changed (27)
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 
 The numbers in the Record column refer to the notes below.
@@ -158,9 +158,9 @@ extraction, in ``func25``; DRC is the router's marker count after its
 32nd iteration. The stages up to the global route are r26's. No
 sign-off has run on it. Recorded in ``r27_routed_head``.
 (27) r26's figures again at every stage up to detailed routing, from an
-empty build folder, after r27's build folder was lost. Detailed routing
-repeated r27's markers through its first optimization iteration and was
-still running when the record was written. Recorded in
+empty build folder, after r27's build folder was lost. Final database
+after the ECO of commit 3926849, with the flow's own extraction, in
+``func25``. Its build folder was lost before sign-off. Recorded in
 ``r28_head_rebuilt``.
 
 2 Records

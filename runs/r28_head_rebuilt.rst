@@ -95,20 +95,41 @@ iteration 1                    5,348       56.4 min      47.4
    [INFO DRT-0199]   Number of violations = 5348.
    [INFO DRT-0267] cpu time = 07:06:58, elapsed time = 00:56:22, memory = 45411.23 (MB), peak = 47413.48 (MB)
 
-At 04:42 iteration 2 was 30 % through, with 344 MB of the machine's
-memory left. r27 needed about two more hours from this point to its
-32nd iteration, so the routed database comes after the working session's
-six-hour mark, and this record was written with the router still running.
+Iteration 2 left 4,012 markers and iteration 5 left 192. Detailed
+routing ended at 06:30 with no marker and no antenna violation, after
+3 h 34 min of routing at a peak of 47.6 GB. ``make gds`` then ran the
+final stage and streamed the GDS (rc 0 at 06:50).
 
-4 Not done
+4 Final stage
+=============
+
+The ECO's own SPEF gave no reader warning, so every net's pins were
+found, the clock leaf nets included. On it the ECO read -53.14 ps of
+setup and -3.69 ps of hold. Its threshold swaps for setup again left
+-8.24 ps (TNS -42.3 ps), as in r27. Six swaps for slew left 65 pins over
+the 304 ps aim, and five swaps to slower flavours raised FF hold to
+-0.63 ps. The final stage's own extraction then reads:
+
+::
+
+   final    func25  SS  setup  wns      -8.2 ps
+   final    func25  SS  hold   wns      20.8 ps
+   final    func25  FF  hold   wns      -0.6 ps
+
+Six endpoints stayed under the 2 ps hold margin: ``spare_data[48]`` to
+``spare_data[50]`` (-0.6 ps at worst), ``entry[0][11]`` and
+``port_open`` in ``u_egress_merge_e``, and one ``row_q`` scan input in
+``u_rx_front_e``. The first five capture the east add port. In these
+sessions both corners are loaded, so the add ports count from the core
+clock's port driver with 15 ps of margin for the corner mix
+(constraints, ``ports.sdc``), not from ``core_clk_out``.
+
+5 Not done
 ==========
 
-The routed database, the final stage with the new ECO, sign-off and the
-project's own checks have no r28 figure. On any routed layout of the
-head, setup, hold, the port budgets against ``core_clk_out``, the routed
-H-tree's insertion and skew, the switching check on the routed clock
-path, DRC, LVS and IR drop are still unknown. A rebuild from an empty
-build folder takes about seven hours to GDS on this machine (2 h 40 min
-to the global route with its hold sessions, then about 4 h of detailed
-routing), so sign-off needs a routed database kept from an earlier
-working session.
+The build folder was lost with its machine after the working session,
+so sign-off and the project's own checks did not run on r28's layout,
+and its setup paths were not traced. A rebuild from an empty build
+folder took about seven hours to GDS with the landing checks beside it
+(2 h 40 min to the global route with its hold sessions, then about 4 h
+of detailed routing).
