@@ -147,7 +147,7 @@ report-%:
 	done
 
 report: $(addprefix report-,$(MODES))
-	@for mode in $(MODES); do cat $(BUILD)/reports/$(STAGE).timing.$$mode.rpt; done
+	@for mode in $(MODES); do for corner in $(CORNERS); do cat $(BUILD)/reports/$(STAGE).timing.$$mode.$$corner.rpt; done; done
 
 # ----------------------------------------------------------------------------
 # Hand-off views
