@@ -71,6 +71,7 @@ r25    3b74c75     groute    -40.3     -1.63        -         -         0       
 r26    3f46f19     groute    -13.4     -0.12        +7.8      -         0         -      27,998     growth rule, frozen outline (25)
 r27    fe9cbc5     final     -8.2      -0.04        +20.8     -3.7      0         0      27,998     r26's global route routed in detail (26)
 r28    b029bbc     final     -8.2      -0.04        +20.8     -0.6      0         0      27,998     the head rebuilt, final ECO changed (27)
+r29    3a15838     final     +5.0      0            +20.8     +0.5      0         0      27,998     the head routed again, sign-off (28)
 =====  ==========  ========  ========  ===========  ========  ========  ========  =====  =========  ==================================
 
 The numbers in the Record column refer to the notes below.
@@ -162,6 +163,10 @@ empty build folder, after r27's build folder was lost. Final database
 after the ECO of commit 3926849, with the flow's own extraction, in
 ``func25``. Its build folder was lost before sign-off. Recorded in
 ``r28_head_rebuilt``.
+(28) Stages up to routing at 3926849, as r26 to r28, and the final stage
+at 3a15838. Final database with the flow's own extraction, one corner a
+session, in ``func25``; shift misses hold at SS (-14.6 ps). Sign-off ran
+on it. Recorded in ``r29_head_signoff``.
 
 2 Records
 =========
@@ -191,4 +196,5 @@ after the ECO of commit 3926849, with the flow's own extraction, in
    r26_frozen_outline
    r27_routed_head
    r28_head_rebuilt
+   r29_head_signoff
    switching_record

@@ -12,28 +12,27 @@ one netlist and layout.
 
 ![Floorplan](doc/images/floorplan.png)
 
-The picture shows the floorplan of run r16, drawn from its final DEF over
+The picture shows the floorplan of run r29, drawn from its final DEF over
 the dimmed signal routing on M2 to M7. The die is 316.2 x 197.6 um. The
 clock synthesizer's keep-out (79.1 x 59.4 um, with no cells and no routing
 on M1 to M7) is hatched at the south-west corner, and the five clock entry
 pins lie on its east edge. The eight release buffers (256x128) stand in
-four mirrored pairs along the south edge. Each direction's transit hold
+a row near the south edge, mirrored in pairs. Each direction's transit hold
 buffer (256x64) and sequence table (256x32) sit beside its transmit edge.
 Bars outside the outline mark the other 796 pins by interface.
 `scripts/layout_image.py` draws it, with the pin groups taken from the pin
 table in `flow/calendula_rly/setup.tcl`.
 
 **Status: not signed off.** The head of main differs from release 1.0
-in three ways. Run r27 routed them with no router marker, but its
-database was lost with its build machine before sign-off, and run r28
-rebuilds it (see below). No layout of the head has been through
-sign-off, so release 1.0 (r16) remains the last finished layout.
+in three ways. Run r29 built it to GDS and ran sign-off on it, which
+fails on three items (see below), so release 1.0 (r16) remains the last
+finished layout.
 
 - The core clock is an H-tree of the flow's own on M6 and M7, and the
   constraints limit fanout to 30 (records `runs/r17_core_clock_htree.rst`
   to `runs/r22_routed_htree.rst`). Run r21's detailed routing stalled on
   three markers. The router now stops at its 32nd iteration and reroutes
-  the nets named at the markers left; r27 had none left there.
+  the nets named at the markers left; r27 and r29 had none left there.
 - The RTL is mended for the ten faults of design review rows F1 to F6
   and G1 to G4 (section "RTL freeze"): the hold buffer's admission after
   an add frame and a guard that drops a word rather than overwrite one, a
@@ -53,46 +52,33 @@ sign-off, so release 1.0 (r16) remains the last finished layout.
   trunk, the release outputs left the outside logic 261 ps of their
   427 ps.
 
-Run r26 builds the head's RTL (commit 3f46f19) with `make gds` from an
-empty build folder at eight threads (record `runs/r26_frozen_outline.rst`).
-Synthesis gives 98,585 cells and 27,959.7 um2, and the floorplan takes the
-frozen outline, 316.224 x 197.640 um, at 53.12 % starting utilization.
-Placement ends at +5.7 ps of setup. At the tree stage the core clock
-measures 340.9 ps of insertion and 77.7 ps of skew at SS in `func25`
-(339.2 and 76.8 ps in `func10`), within the 350 and 80 ps limits. The
-global route has no overflow and 1,179,396 um of wire, and after its
-repair and the hold sessions of every mode setup stands at -13.4 ps in
-`func25`, with hold at +7.8 ps.
+Run r29 builds the head with `make gds` from an empty build folder at
+eight threads, from commit 3926849 up to the routing stage and 3a15838
+for the final stage (record `runs/r29_head_signoff.rst`). Its stages up
+to detailed routing repeat those of r26 to r28 figure for figure:
+98,585 cells and 27,959.7 um2 after synthesis, the frozen outline of
+316.224 x 197.640 um at 53.12 % starting utilization, +5.7 ps after
+placement, and a global route of 1,179,396 um with no overflow. Detailed
+routing reaches no marker and no antenna violation, with 965,177 um of
+wire. The final stage's threshold swaps change no wire.
 
-Run r27 routes r26's global route in detail at eight threads (record
-`runs/r27_routed_head.rst`), since the RTL, constraints and flow files
-are unchanged up to that stage at commit fe9cbc5. The routing stage's
-repair on the global route reads -7.8 ps of setup. Detailed routing
-ended its 32nd iteration with no marker and no antenna violation, after
-4 h 11 min at a peak of 47.6 GB, with 965,177 um of wire. After the
-final stage's threshold-swap ECO the flow's own extraction reads
--8.2 ps of setup at SS (26 endpoints) and -3.7 ps of hold at FF in
-`func25`, so both are still missed. The GDS was streamed, but sign-off
-and the project's own checks did not run on it before its build folder
-was lost.
+The sign-off command (`signoff run signoff/calendula_rly.toml --record`
+on r29) passes setup in every mode and corner and hold in `func25` and
+`func10`, the port budgets against `core_clk_out` included, as well as
+DRC, LVS, gate-level simulation, equivalence, crossings, clocks and the
+constraint checks. It fails on three items, each in
+`signoff/pending` with its figure and cause:
 
-Run r28 rebuilds the head from an empty build folder at eight threads
-from commit b029bbc, whose stage inputs up to the routing stage are
-r26's (record `runs/r28_head_rebuilt.rst`). Each figure of r26's record
-up to detailed routing that r28's logs give came out the same, from
-synthesis's 98,585 cells to -13.4 ps of setup after the hold sessions. Since r27
-the final stage renames the nets apart from the instances before its
-ECO, extracts the ECO's parasitics in a session of its own so that the
-pins of every net, the clock leaf nets included, are found, stops on any
-SPEF reader warning, and repairs hold by slower threshold flavours after
-the setup and slew swaps. That ECO has not yet run on a routed database.
-Detailed routing of r28 began at 02:25 and, when this was written, had
-repeated r27's marker counts: 35,885 after its first pass (46 min, after
-20 min of pin access) and 5,348 after its first optimization iteration
-(56 min, peak 47.4 GB). Its later iterations, the final stage and
-sign-off had not run, so the head's setup, hold, port budgets against
-`core_clk_out`, routed clock tree, DRC, LVS and IR drop have no figure
-of their own yet.
+| Item | Figure (r29) | Limit |
+|---|---|---|
+| Hold in `shift` | -12.6 ps at SS (18 receive data inputs), -6.5 ps at TT | 0 ps |
+| Slew | 522.2 ps at SS on 52 scan enable pins of the release queues | 320 ps |
+| Static drop on VDD | 3.06 % at an H-tree node buffer | 3 % |
+
+Two of the project's own checks also fail on r29: core_clk insertion and
+skew on the routed H-tree (350.2 ps and 92.4 ps at SS, against 350 and
+80 ps) and the switching check on the routed clock path (400 ps at the
+worst tree net against 427 ps).
 
 The clock offset is absorbed on every stream that the interface
 specification, section 2.2, allows, the output of any relay of this
@@ -113,11 +99,11 @@ folder (record `runs/r16_hold_in_every_mode.rst`). The sign-off command
 gave SIGNOFF PASS on it with the release bars at commit c2525e1, under
 the locked limits of that commit, in `func25`, `func10` and `shift` at
 SS, TT and FF (section "Release 1.0"). It does not meet the present
-limits' port budgets, and it has the RTL faults of rows F1 to F6. Two of
-the project's own checks also fail on it, each in `signoff/pending` with
-its figure and cause: core_clk insertion (383.5 ps against 350 ps) and
-skew (120.6 ps against 80 ps), and the switching check on the routed
-clock path (424 ps against 427 ps).
+limits' port budgets (its release outputs leave the outside logic
+261 ps of their 427 ps), and it has the RTL faults of rows F1 to F6. Two
+of the project's own checks also fail on it: core_clk insertion
+(383.5 ps against 350 ps) and skew (120.6 ps against 80 ps), and the
+switching check on the routed clock path (424 ps against 427 ps).
 
 ## Targets and results
 
@@ -127,27 +113,27 @@ OCV.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF | >= 0 ps | met in every mode and corner (worst +5.8 ps, SS func25) | r16 (7022f40) |
-| Hold, func25 and func10 | >= 0 ps | met in every corner (worst +5.7 ps, FF) | r16 (7022f40) |
-| Hold, shift | >= 0 ps | met in every corner (+10.7 ps at SS, +5.7 ps at FF); output hold met | r16 (7022f40) |
-| Slew, capacitance, fanout | Liberty and SDC | met (worst slew 305.6 ps at SS against 320 ps); every port buffered; r16's constraints set no fanout limit, the present ones set 30 | r16 (7022f40) |
+| Setup, every mode, SS, TT and FF | >= 0 ps | met in every mode and corner (worst +5.0 ps, SS func25) | r29 (3a15838) |
+| Hold, func25 and func10 | >= 0 ps | met in every corner (worst +0.5 ps, FF) | r29 (3a15838) |
+| Hold, shift | >= 0 ps | missed at SS (-12.6 ps, 18 receive data inputs) and TT (-6.5 ps), met at FF (+0.5 ps); in `signoff/pending` | r29 (3a15838) |
+| Slew, capacitance, fanout | Liberty and SDC | slew missed at 52 scan enable pins of the release queues (522.2 ps at SS against 320 ps), in `signoff/pending`; capacitance and fanout (limit 30) met, every port buffered | r29 (3a15838) |
 | Clock slew at the registers | <= 60 ps at TT | 46.2 ps worst at TT | r16 (7022f40) |
-| DRC | no rule beyond a stock block's | none in the 128 sampled windows; `V1.S.2` and `V1.S.3` cleared | r16 (7022f40) |
+| DRC | no rule beyond a stock block's | pass (3 of 3 items) | r29 (3a15838) |
 | LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl, gatesim, clocks, constraints | pass | pass (routing 919,217 um of wire, 0 router markers) | r16 (7022f40) |
-| Power grid | every supply pin on its net | pass | r16 (7022f40) |
-| Static IR drop | <= 3 % per rail | 2.02 % on VDD, 1.70 % on VSS | r16 (7022f40) |
+| Power grid | every supply pin on its net | pass | r29 (3a15838) |
+| Static IR drop | <= 3 % per rail | 3.06 % on VDD at an H-tree node buffer, in `signoff/pending`; 2.71 % on VSS | r29 (3a15838) |
 | Power | recorded | 133.2 mW in the workload at TT | r16 (7022f40) |
 | Starting utilization | 53 % | 53.12 % of the core less the keep-out, on the frozen outline; 52.76 % at r16 (57.99 % final, all cells but fill) | r26 (3f46f19); r16 (7022f40) |
-| SLVT share | <= 32 % of cells | 3.43 % of 116,836 cells | r16 (7022f40) |
-| core_clk insertion | <= 350 ps | 383.5 ps at SS in func25 (382.0 ps in func10), on the final SPEF; three attempts recorded; the H-tree reaches 340.9 ps at SS at the head's tree stage on the frozen outline (r26), and 356.9 ps on r21's global route, with no routed layout | r16 (7022f40); r21 (0b1bf0f); r26 (3f46f19) |
-| core_clk skew | <= 80 ps | 120.6 ps at SS in func25 (119.7 ps in func10), 98.4 ps at FF; the H-tree 77.7 ps at SS at the head's tree stage (r26), and 84.2 ps on r21's global route | r16 (7022f40); r21 (0b1bf0f); r26 (3f46f19) |
-| Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | missed on r16 (in `signoff/pending`): release outputs leave 261 ps of 427 ps, add inputs must hold 135 ps; on r24's tree stage hold met at SS and FF (worst +32.8 ps, FF), setup met at FF and in `func10`, and missed at SS in `func25` by 15.1 ps (an input to `rel_bytes[2]`), before the global route's repair; no routed figure | r16 (7022f40); r24 (fe8e2c6) |
-| Transit latency | <= 15 core cycles | 14 cycles worst word | b707c5e RTL (latency check) |
+| SLVT share | <= 32 % of cells | 6.25 % of 124,299 cells | r29 (3a15838) |
+| core_clk insertion | <= 350 ps | 350.2 ps at SS in func25 (348.9 ps in func10) on the routed H-tree, 263.5 ps at FF; in `signoff/pending` with the attempts recorded; 383.5 ps on r16's tree | r29 (3a15838); r16 (7022f40) |
+| core_clk skew | <= 80 ps | 92.4 ps at SS in func25 (91.5 ps in func10) on the routed H-tree, 33.7 ps without the derates; 72.6 ps at FF; in `signoff/pending`; 120.6 ps on r16's tree | r29 (3a15838); r16 (7022f40) |
+| Release, add and time-of-day ports, against `core_clk_out` at its pin | 40 % in (`tod` 50 %), 50 % out, minimum 0 | met in `func25` and `func10` at SS, TT and FF; on r16, where `core_clk_out` left ahead of the trunk, the release outputs left 261 ps of 427 ps | r29 (3a15838); r16 (7022f40) |
+| Transit latency | <= 15 core cycles | 14 cycles worst word | 3f46f19 RTL (latency check) |
 | Hold buffer and clock offset | no buffered frame lost or corrupted | the sign-off bench's hold rounds pass; 180 add frames offered behind a short transit frame peak at 247 words with none lost; 400 frames at 200 ppm spaced as the relay sends them, with add frames on an idle lane or offered into them, peak at 249 words with none lost; five and seven relays in series at the clock extremes with add traffic lose no frame (peak 249 words); without idle words, which no allowed sender gives, the first loss comes 177 frames in | 3f46f19 RTL (hold-offers, hold-offset); b80b0eb (hold-ring) |
 | Switching simulation, RTL with the kit's clock cells | no phase < 427 ps, no frame lost | 427 ps shortest phase, 40 switches, no frame lost or changed | b707c5e RTL (switch check) |
-| Switching simulation, routed clock path with SDF | no phase < 427 ps | 424 ps at the switch output, test mux and core_clk_out at SS, 398 ps at the worst tree net; three attempts at the switch cells left 424 ps | r16 (switch-netlist check); r17 section 3 |
-| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r16 (reset-x check) |
-| Scan shift | every chain | 16 of 16 chains, 26,121 scan flops | r16 (scan check) |
+| Switching simulation, routed clock path with SDF | no phase < 427 ps | 423 ps at the switch output, 424 ps at the test mux, 405 ps at core_clk_out and 400 ps at the worst tree net at SS; in `signoff/pending`; three attempts at the switch cells on r16 left 424 ps | r29 (switch-netlist check); r17 section 3 |
+| Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r29 (reset-x check) |
+| Scan shift | every chain | 16 of 16 chains, 26,457 scan flops | r29 (scan check) |
 | Release throughput | >= 1000 words per 1000 cycles | 1000 | r16 (sign-off bench, workload) |
 | Cells | about 50,000 planned | 97,620 synthesized at 8 queues and 116,836 routed (r16); 98,585 synthesized for the head's RTL (r26) | r16 (7022f40); r26 (3f46f19) |
 | Die area | <= 62,499 um2, the outline frozen with the RTL | 62,498.5 um2, the frozen outline, which the floorplan now takes from the setup file | r16 (7022f40); r26 (3f46f19) |
@@ -244,16 +230,12 @@ through placement at four threads with its constraint checks, `signoff run
 full sign-off with the project's own checks. Detailed routing peaked at
 47.6 GB at eight threads in r27 (46.0 GB in r16, 32.1 GB in r09), so
 nothing else of size may run beside it on a 47 GB machine. Preloading
-jemalloc did not lower it (record r27). From an empty build
-folder, `make gds` took 177 min at eight threads in r16 (detailed
-routing 95 min), and sign-off a further 68 min. On the machine of run
-r22 the stages up to detailed routing took 131 min and detailed
-routing's first iteration alone 45 min (record r22), so there a
-`make signoff` from an empty build folder takes well over r16's times:
-detailed routing alone took 4 h 11 min there in r27, and in r28 the
-stages before it took 2 h 40 min with the landing checks beside them.
-A rebuild to GDS from an empty build folder therefore takes about seven
-hours on such a machine, and sign-off comes on top.
+jemalloc did not lower it (record r27). From an empty build folder,
+`make gds` took 177 min at eight threads in r16 and 3 h 47 min in r29
+(1 h 39 min to the hold sessions, 1 h 54 min of detailed routing), and
+sign-off took a further 68 min in r16. The same build took about seven
+hours in r28, whose detailed routing passes each took about twice as
+long as r29's, with the landing checks beside its first stages.
 The bench's twelve runs take 49 s together (sign-off at da7ae81), over the 40 s that
 the sign-off command's help asks for, which lengthens the mutants and
 gate-level runs.
@@ -262,9 +244,10 @@ gate-level runs.
 
 Release 1.1 is to ship the H-tree, the RTL repairs and the port timing
 against `core_clk_out` from one `make signoff` on its commit. It is not
-made: the head's routed layout (r27) has not been through sign-off, so
-release 1.0 below is the current release, and commit c2525e1 still builds its
-layout. The head's `make signoff` is not known to pass.
+made: sign-off on the head's routed layout (r29) fails on hold in
+`shift`, slew at scan enable pins and static drop on VDD, so release 1.0
+below is the current release, and commit c2525e1 still builds its
+layout.
 
 ## Release 1.0
 
