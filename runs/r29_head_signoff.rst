@@ -162,5 +162,13 @@ derates it reads 333.5 ps and 33.7 ps.
 5 Not done
 ==========
 
-Release 1.1 is not made, since sign-off fails on the two misses above.
-The hand-off views were not written for r29.
+Release 1.1 is not made, since sign-off fails on hold in ``shift``,
+slew and static drop. The hand-off views and the forwarded clock table
+were not written for r29.
+
+The hold swaps of the ECO were tried again on r29's tree-stage database
+with placement parasitics and a 20 ps margin: 172 swaps and 5 undone in
+11 s, but the worst hold slack fell from +0.10 to -2.18 ps. The guard
+reads hold only at the swapped cell's own pins, so a swap that changes
+the load on a driving net can shorten another path through that net.
+This was not traced further.

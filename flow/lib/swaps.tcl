@@ -202,6 +202,21 @@ proc hold_paths {hold_margin {count 1000}} {
   return $rows
 }
 
+# Endpoints still under a slack margin (ps) on one side, printed and
+# returned as {pin slack}
+proc endpoints_left {side margin label} {
+  set left {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    lappend left [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  puts "eco: [llength $left] endpoints left under $margin ps of $label"
+  foreach row $left {
+    puts [format "eco: $label %s %.1f ps" {*}$row]
+  }
+  return $left
+}
+
 # Hold by slower flavours. For each endpoint whose hold slack is under
 # hold_margin (ps), the cells that drive the data path's pins, from the
 # endpoint back to the launching register, step to a slower flavour one at
@@ -258,16 +273,8 @@ proc repair_hold_by_swaps {hold_margin setup_margin {rounds 4}} {
       break
     }
   }
-  set left {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $hold_margin] {
-    lappend left [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
-  }
-  puts "eco: $swapped swaps to slower flavours for hold, $undone tried and undone; [llength $left] endpoints left under $hold_margin ps"
-  foreach row $left {
-    puts [format "eco: hold %s %.1f ps" {*}$row]
-  }
-  return $left
+  puts "eco: $swapped swaps to slower flavours for hold, $undone tried and undone"
+  return [endpoints_left min $hold_margin hold]
 }
 
 # Endpoints under a setup slack (ps), each as {endpoint pins}, with the
@@ -338,16 +345,8 @@ proc repair_setup_by_swaps {setup_margin hold_margin {rounds 4}} {
       break
     }
   }
-  set left {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $setup_margin] {
-    lappend left [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
-  }
-  puts "eco: $swapped swaps to faster flavours for setup, $undone tried and undone; [llength $left] endpoints left under $setup_margin ps"
-  foreach row $left {
-    puts [format "eco: setup %s %.1f ps" {*}$row]
-  }
-  return $left
+  puts "eco: $swapped swaps to faster flavours for setup, $undone tried and undone"
+  return [endpoints_left max $setup_margin setup]
 }
 
 # A slower flavour gives its wire a slower edge. Every cell swapped for hold
