@@ -72,7 +72,7 @@ shift    FF      +312.5      +3.0
 ``signoff run signoff/calendula_rly.toml -j 10 --record`` ran from the
 clone, so the lock was not compared (N/A), from 19:08.
 
-Its results, with the time each check ended:
+Its results:
 
 =============  ======  ===========================================================
 Check          Result  Figure or first miss
@@ -99,10 +99,22 @@ clocks         pass    39 of 39 items
 sdc            pass    38 of 38 items
 constrained    pass    26 of 26 items
 exceptions     pass    3 of 3 items
+routing        pass    6 of 6 items, 965,178 um of wire
+goals          pass    2 of 2 items
 slack          fail    hold in shift, -12.6 ps at SS and -6.5 ps at TT
 electrical     fail    slew, 52 pins over 320 ps at SS (522.2 ps worst)
 ir             fail    VDD 3.06 % against 3 %
 =============  ======  ===========================================================
+
+::
+
+   SIGNOFF FAIL calendula_rly (not signed off): 24 passed; failed: ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run took 82 minutes. The 37 figures it recorded, among them 151.9 mW
+in the workload at TT, replace r16's in ``runs/signoff.csv``. It read
+the pending list of 3a15838, which still held the port budget rows, so
+it failed on them too (nothing under them), and it was not run again
+with the three new rows.
 
 Its worst slack by mode and corner (ps):
 

@@ -65,8 +65,8 @@ wire. The final stage's threshold swaps change no wire.
 The sign-off command (`signoff run signoff/calendula_rly.toml --record`
 on r29) passes setup in every mode and corner and hold in `func25` and
 `func10`, the port budgets against `core_clk_out` included, as well as
-DRC, LVS, gate-level simulation, equivalence, crossings, clocks and the
-constraint checks. It fails on three items, each in
+DRC, LVS, routing, gate-level simulation, equivalence, crossings, clocks
+and the constraint checks. It fails on three items, each in
 `signoff/pending` with its figure and cause:
 
 | Item | Figure (r29) | Limit |
@@ -119,10 +119,10 @@ OCV.
 | Slew, capacitance, fanout | Liberty and SDC | slew missed at 52 scan enable pins of the release queues (522.2 ps at SS against 320 ps), in `signoff/pending`; capacitance and fanout (limit 30) met, every port buffered | r29 (3a15838) |
 | Clock slew at the registers | <= 60 ps at TT | 46.2 ps worst at TT | r16 (7022f40) |
 | DRC | no rule beyond a stock block's | pass (3 of 3 items) | r29 (3a15838) |
-| LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl, gatesim, clocks, constraints | pass | pass (routing 919,217 um of wire, 0 router markers) | r16 (7022f40) |
+| LVS, routing, placement, macros, parasitics, corners, crossings, structure, equiv, rtl, gatesim, clocks, constraints | pass | pass (routing 965,178 um of wire, 0 router markers) | r29 (3a15838) |
 | Power grid | every supply pin on its net | pass | r29 (3a15838) |
 | Static IR drop | <= 3 % per rail | 3.06 % on VDD at an H-tree node buffer, in `signoff/pending`; 2.71 % on VSS | r29 (3a15838) |
-| Power | recorded | 133.2 mW in the workload at TT | r16 (7022f40) |
+| Power | recorded | 151.9 mW in the workload at TT (r16: 133.2 mW) | r29 (3a15838) |
 | Starting utilization | 53 % | 53.12 % of the core less the keep-out, on the frozen outline; 52.76 % at r16 (57.99 % final, all cells but fill) | r26 (3f46f19); r16 (7022f40) |
 | SLVT share | <= 32 % of cells | 6.25 % of 124,299 cells | r29 (3a15838) |
 | core_clk insertion | <= 350 ps | 350.2 ps at SS in func25 (348.9 ps in func10) on the routed H-tree, 263.5 ps at FF; in `signoff/pending` with the attempts recorded; 383.5 ps on r16's tree | r29 (3a15838); r16 (7022f40) |
@@ -135,7 +135,7 @@ OCV.
 | Four-state reset | no control output unknown | none unknown after the resets, on the final netlist | r29 (reset-x check) |
 | Scan shift | every chain | 16 of 16 chains, 26,457 scan flops | r29 (scan check) |
 | Release throughput | >= 1000 words per 1000 cycles | 1000 | r16 (sign-off bench, workload) |
-| Cells | about 50,000 planned | 97,620 synthesized at 8 queues and 116,836 routed (r16); 98,585 synthesized for the head's RTL (r26) | r16 (7022f40); r26 (3f46f19) |
+| Cells | about 50,000 planned | 98,585 synthesized for the head's RTL (98,872 by sign-off's count) and 124,299 in the final database; 97,620 synthesized and 116,836 routed at r16 | r29 (3a15838); r16 (7022f40) |
 | Die area | <= 62,499 um2, the outline frozen with the RTL | 62,498.5 um2, the frozen outline, which the floorplan now takes from the setup file | r16 (7022f40); r26 (3f46f19) |
 
 ## RTL freeze
