@@ -226,8 +226,10 @@ lock,design,bench,coverage,mutants` and, beside it, the flow from synthesis
 through placement at four threads with its constraint checks, `signoff run
 --early` on the placed database, and the floorplan check. `make place`,
 `make cts`, `make route` and `make gds` run the flow stage by stage under
-`build/calendula_rly/`; `make signoff` rebuilds every stage and runs the
-full sign-off with the project's own checks. Detailed routing peaked at
+`build/calendula_rly/`, and `make report STAGE=final` times every mode
+at SS and FF on the final SPEFs, one corner a session as sign-off does.
+`make signoff` rebuilds every stage and runs the full sign-off with the
+project's own checks. Detailed routing peaked at
 47.6 GB at eight threads in r27 (46.0 GB in r16, 32.1 GB in r09), so
 nothing else of size may run beside it on a 47 GB machine. Preloading
 jemalloc did not lower it (record r27). From an empty build folder,
